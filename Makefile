@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/onyx_clu.toml
 JOBS ?= 8
 
 .PHONY: all ci model-test cases bench mutants coverage fourstate early floorplan-check signoff \
-        gds lef lib netlist spef sdc
+        own-checks power-sources power-sources-check gds lef lib netlist spef sdc
 
 all: ci
 
@@ -46,11 +46,30 @@ floorplan-check:
 ci: model-test mutants coverage fourstate flow-global-place early floorplan-check
 
 # FULL SIGN-OFF
-# The clock tree, routing and GDS stages are not built yet, so this target
-# stops with an error rather than judging a placed database.
-signoff:
-	@echo "make signoff needs the routed database, and the flow stops at placement in this release" >&2
-	@exit 1
+# The flow runs to the routed, filled database and GDS; sign-off then judges
+# every check in both modes, and the project's own checks follow, judged
+# against signoff/pending. Both run even when the first fails.
+SIGNOFF_OUT := build/signoff/full
+
+signoff: flow-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	python3 scripts/own_checks.py --parasitics $(SIGNOFF_OUT)/parasitics || status=1; \
+	exit $$status
+
+own-checks:
+	python3 scripts/own_checks.py --parasitics $(SIGNOFF_OUT)/parasitics
+
+# IR-DROP FEED POINTS
+# signoff/power_sources.toml is generated from the floorplan's met5 straps.
+# The check fails when the committed file no longer matches the floorplan.
+power-sources: flow-floorplan
+	$(FLOW_PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb signoff/power_sources.toml
+
+power-sources-check:
+	$(FLOW_PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/power_sources.toml
+	cmp $(FLOW_WORK)/power_sources.toml signoff/power_sources.toml || \
+	  { echo "signoff/power_sources.toml does not match the floorplan: make power-sources" >&2; exit 1; }
 
 # HAND-OFF VIEWS
 gds lef lib netlist spef sdc:

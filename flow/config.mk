@@ -2,14 +2,17 @@ export DESIGN_NAME = onyx_clu
 export PLATFORM = sky130hd
 
 ONYX_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
-ONYX_FLOW := $(ONYX_ROOT)/flow
+export ONYX_FLOW := $(ONYX_ROOT)/flow
 FIT_WINDOW ?= 6
 RTL_FILES ?= $(sort $(wildcard $(ONYX_ROOT)/rtl/*.sv))
 
 # MACROS
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+# Run-time LEF copies with ANTENNAGATEAREA on each input pin, which the kit's
+# LEFs leave out, so that antenna repair protects the nets into the SRAMs
+# (written by flow.mk).
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(WORK_HOME)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # Run-time copies without the 0.04 ns slew limit on address and mask pins,
@@ -53,3 +56,20 @@ export MAX_ROUTING_LAYER = met4
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 export PRE_RESIZE_TCL = $(ONYX_FLOW)/pre_resize.tcl
+# Chains are stitched by cell position once global placement is done.
+export POST_GLOBAL_PLACE_TCL = $(ONYX_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(ONYX_FLOW)/padding.tcl
+
+# CLOCK TREE
+# cts.tcl builds the trunk, hubs and regional gates and lists the leaf nets
+# for the tree builder; post_cts.tcl propagates the clocks, balances the
+# branches and repairs timing against the SDC read again.
+export PRE_CTS_TCL = $(ONYX_FLOW)/cts.tcl
+export POST_CTS_TCL = $(ONYX_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ONYX_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(ONYX_FLOW)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ONYX_FLOW)/post_route.tcl

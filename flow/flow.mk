@@ -8,8 +8,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAM_LIBS := $(FLOW_WORK)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 	$(FLOW_WORK)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+SRAM_LEFS := $(FLOW_WORK)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	$(FLOW_WORK)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-timing flow-check flow-image flow-clean
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-route flow-final \
+        flow-timing flow-check flow-image flow-clean
 
 # SRAM LIBERTY
 # The kit's 0.04 ns limit on address and mask pins is dropped in this copy.
@@ -18,8 +22,17 @@ $(FLOW_WORK)/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# SRAM LEF
+# The kit's LEFs state no antenna values, so antenna repair would leave the
+# nets into the SRAMs unprotected. This copy gives each input pin a gate
+# area of 0.06 um2.
+$(FLOW_WORK)/lef/%.lef: $(SRAM_LEF_DIR)/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
+
 # SYNTHESIS
-flow-synth: $(SRAM_LIBS)
+flow-synth: $(SRAM_LIBS) $(SRAM_LEFS)
 	$(ORFS) synth
 
 # FLOORPLAN DATA
@@ -49,6 +62,16 @@ flow-global-place: flow-floorplan
 
 flow-place: flow-floorplan
 	$(ORFS) $(CURDIR)/$(FLOW_RESULTS)/3_place.odb $(CURDIR)/$(FLOW_RESULTS)/3_place.sdc
+
+# CLOCK TREE, ROUTING, FILL AND GDS
+flow-cts: flow-floorplan
+	$(ORFS) $(CURDIR)/$(FLOW_RESULTS)/4_cts.odb
+
+flow-route: flow-floorplan
+	$(ORFS) $(CURDIR)/$(FLOW_RESULTS)/5_route.odb
+
+flow-final: flow-floorplan
+	$(ORFS) finish
 
 # REPORTS
 TIMING_STAGE ?= 3_3_place_gp
