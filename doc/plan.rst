@@ -425,8 +425,9 @@ Floorplan
 
 The outline is a 3:2 rectangle, wider east to west. Utilization is
 standard-cell area plus macro area over core area, as the placer counts it.
-The eight macros cover 1,713,348 um2 (five 479.78 x 397.5, three
-683.1 x 416.54, counting ``u_outfifo`` with the history SRAMs). The core area
+The eight macros cover 1,713,352 um2 (six 479.78 x 397.5, the five
+history SRAMs and ``u_outfifo``, and two 683.1 x 416.54, ``u_derand`` and
+``u_rocopy``). The core area
 is ``(macro area + cell area) / 0.46``, with the cell area taken from the
 first synthesis with scan flops. The floorplan script computes the outline
 from that area, so the die is sqrt(1.5 A) wide and sqrt(A / 1.5) high.
@@ -451,6 +452,37 @@ from that area, so the die is sqrt(1.5 A) wide and sqrt(A / 1.5) high.
 - Link pins (``rx_*``) are on the west edge. Clock, accept, register port,
   readout and test pins are on the east edge, with ``core_clk`` at its
   middle.
+
+RTL freeze and die area
+-----------------------
+
+The RTL is frozen at commit 35e2ad2, the last commit that changed ``rtl/``
+(the four-state reset check's edits). A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message and
+in the design review.
+
+The figures below come from the flow's synthesis of that RTL at W = 6 (run
+r04; ``build/flow/reports/.../synth_stat.txt`` and the database
+``1_synth.odb``):
+
+- 85,849 standard cells of 784,407 um2, of which 16,802 flip-flops, plus the
+  eight SRAMs. The flops are 4,346 ``dfxtp_1`` and 12,456 ``edfxtp_1``
+  (with enable). Every flop then takes its scan twin (``sdfxtp_1`` and
+  ``sedfxbp_1``), which brings the cell area to 920,691 um2 before
+  placement.
+- Macro area 1,713,352 um2 (six 1 kbyte and two 2 kbyte SRAMs, by their LEF
+  outlines).
+- Core area A = (920,691 + 1,713,352) / 0.46 = 5,726,180 um2.
+- The die is 3:2 and the core sits 22 sites (10.12 um) inside the east and
+  west die edges and 4 rows (10.88 um) inside the north and south ones. With
+  die height h, (1.5 h - 20.24)(h - 21.76) = A gives h = 1,971.46 um and a
+  die width of 2,957.19 um. The core is then rounded to whole sites and rows:
+  2,937.10 x 1,950.24 um (5,728,100 um2), so the die is 2,957.34 x 1,972.00
+  um (5.832 mm2), and utilization at the floorplan is 46.0%.
+
+``flow/floorplan.py`` makes this computation from the synthesized netlist in
+every run, so these figures follow the netlist; ``scripts/check_floorplan.py``
+holds the result to 45 to 47% utilization and the 3:2 outline.
 
 Clock trunk
 -----------

@@ -56,6 +56,44 @@ mutants in control logic            16 of 20       14 of 20
 four-state control outputs          pass           known and at reset value
 =================================== ============== ===========================
 
+Own checks on the layout
+------------------------
+
+``make signoff`` runs ``scripts/own_checks.py`` after sign-off. It runs
+each of the project's own checks on the routed database and judges each item
+against ``signoff/pending``: a failing item must have a row there (a key
+without a colon), and a row whose item passes must go. A check that cannot
+run (a missing file or tool, a crash, no verdict printed) fails.
+
+================ ============================================== ================================================
+Key              Check                                          Seen failing on
+================ ============================================== ================================================
+scan_shift       ``scripts/scan_shift_sim.py``: shifts a        a netlist copy with one chain link cut, and a
+                 pseudo-random pattern through all 8 chains     chain file with a wrong length
+                 of the routed netlist (Icarus, kit models),
+                 compares every ``scan_out``
+fourstate        ``scripts/fourstate_sim.py``: control outputs  RTL copies with a reset removed
+                 known after reset from an all-unknown start
+clock_tree,      ``scripts/clock_report.py``: every core_clk    the first clock tree (insertion 6.0 to 6.4 ns
+clock_insertion, sink (flops and SRAM clock pins) at each       at ss)
+clock_skew,      corner with extracted parasitics; insertion
+gated_share      3.0 to 3.8 ns and skew 0.6 ns at
+                 ss_100C_1v60; share of registers behind the
+                 three regional gates at least 60%
+floorplan        ``scripts/check_floorplan.py``: utilization    a database with a moved macro
+                 45 to 47% at the floorplan, 3:2 outline,
+                 macro rows, bus column, pins
+bus_latency      ``scripts/bus_latency.py``: each of the 192    a copy with one stage-2 flop clocked from the
+                 bus bits passes exactly two ungated core_clk   correlation gate
+                 flops from ``tp_in`` to ``tp_out``
+power_sources    the IR feed points in                          a copy with one feed point moved
+                 ``signoff/power_sources.toml`` match the
+                 floorplan's met5 strap ends
+================ ============================================== ================================================
+
+``own_checks.py`` itself was seen failing on a pending file with a row for
+an item that passes.
+
 Surviving mutants
 -----------------
 

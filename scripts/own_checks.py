@@ -33,6 +33,8 @@ def checks(args):
           "--corners", *args.corners]),
         ("floorplan", ["floorplan"],
          [PYTHON, "scripts/check_floorplan.py", "--results", args.results, "--odb", final]),
+        ("bus_latency", ["bus_latency"],
+         ["openroad", "-python", "-no_init", "-no_splash", "-exit", "scripts/bus_latency.py", final]),
         ("power_sources", ["power_sources"],
          ["make", "--no-print-directory", "power-sources-check"]),
     ]
