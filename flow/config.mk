@@ -73,3 +73,6 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ONYX_FLOW)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ONYX_FLOW)/post_route.tcl
+# The overflow at the SRAM pin edges fell steadily over the stock 30 rip-up
+# rounds (run r04: 3 gcells left); more rounds let it reach zero.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose

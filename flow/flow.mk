@@ -81,11 +81,17 @@ flow-timing:
 flow-check:
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk
 
-# The picture needs no display: Qt draws off screen.
+# The pictures need no display: Qt draws off screen. The placement picture
+# comes from the latest placed database, the routed and congestion pictures
+# from the final and the globally routed one.
+IMAGE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
 flow-image:
 	IMAGE_ODB=$(lastword $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb)) \
-	IMAGE_PNG=$(CURDIR)/$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -exit flow/image.tcl
+	IMAGE_PNG=$(CURDIR)/$(FLOW_WORK)/placed.png IMAGE_MODE=placement $(IMAGE)
+	if [ -f $(FLOW_RESULTS)/6_final.odb ]; then \
+	  IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(FLOW_WORK)/routed.png IMAGE_MODE=routed $(IMAGE); fi
+	if [ -f $(FLOW_RESULTS)/5_1_grt.odb ]; then \
+	  IMAGE_ODB=$(FLOW_RESULTS)/5_1_grt.odb IMAGE_PNG=$(CURDIR)/$(FLOW_WORK)/congestion.png IMAGE_MODE=congestion $(IMAGE); fi
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

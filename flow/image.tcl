@@ -1,6 +1,8 @@
-# PLACEMENT PICTURE
-# The supply nets are dropped from the session's copy, because their straps
-# would hide the cells.
+# LAYOUT PICTURES
+# IMAGE_MODE is placement (cells with the placement-density map), routed
+# (cells and signal wires) or congestion (the global router's congestion
+# map, from a database that holds global routes). The supply nets are dropped
+# from the session's copy, because their straps would hide the rest.
 read_db $::env(IMAGE_ODB)
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -9,9 +11,23 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 800 \
+set mode [expr {[info exists ::env(IMAGE_MODE)] ? $::env(IMAGE_MODE) : "placement"}]
+set options [list \
   -display_option {Instances/Physical/* false} \
   -display_option {{Misc/Instances/Names} false} \
-  -display_option {Tracks/* false} \
-  -display_option {{Heat Maps/Placement Density} true} \
-  $::env(IMAGE_PNG)
+  -display_option {Tracks/* false}]
+switch $mode {
+  placement {
+    lappend options -display_option {{Heat Maps/Placement Density} true}
+  }
+  routed {
+  }
+  congestion {
+    lappend options -display_option {{Heat Maps/Routing Congestion} true} \
+      -display_option {Nets/* false} -display_option {Instances/* false}
+  }
+  default {
+    utl::error FLW 950 "IMAGE_MODE $mode is none of placement, routed, congestion."
+  }
+}
+save_image -width 800 {*}$options $::env(IMAGE_PNG)

@@ -5,6 +5,9 @@ source $::env(ONYX_FLOW)/padding.tcl
 # met1 holds the cells' pins and rails, so it keeps the most; met4 carries
 # the long north-south wires and most of the free tracks. The placer reads
 # the platform's flat 0.2, so these shares are set here, after placement.
-foreach {layer share} {met1 0.6 met2 0.45 met3 0.35 met4 0.1} {
+# In run r04 a met2 share of 0.45 left three gcells over capacity, all on
+# the top edge of u_derand where its port-1 pins meet the edge channel,
+# with 49% of met2 in use overall; 0.35 gives those edges a track more.
+foreach {layer share} {met1 0.6 met2 0.35 met3 0.35 met4 0.1} {
   set_global_routing_layer_adjustment $layer $share
 }

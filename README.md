@@ -53,15 +53,24 @@ does not pass stand in `signoff/pending`.
 
     make ci           # what CI runs: model self-test, bench and mutants,
                       # coverage, four-state check, flow through global
-                      # placement, early sign-off, floorplan check (about 50 min)
+                      # placement with scan stitching, early sign-off,
+                      # floorplan check (about 50 min)
     make bench        # the eleven testbench runs through signoff
     make flow-place   # synthesis through detailed placement in build/flow
-    make signoff      # the full sign-off (needs the routed flow, not built yet)
+    make flow-final   # the whole flow: clock tree, routing, fill, GDS
+    make signoff      # flow-final, then the full sign-off run in both modes
+                      # (build/signoff/full) and the project's own checks
+    make own-checks   # the own checks alone, on the routed database
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 CI takes about 50 minutes, most of it in global placement of about 146,000
 cells with taps, against a 20-minute aim. Build output goes to
 `build/`, which may be a link to a cache folder.
+
+`make signoff` passes only if sign-off ends in SIGNOFF PASS or SIGNOFF OPEN
+(every failing item listed in `signoff/pending`) and every own check passes
+or has its row in `signoff/pending` (keys without a colon). The own checks
+are described in `doc/verification.rst`.
 
 ## Layout of the repository
 
