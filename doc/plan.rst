@@ -507,6 +507,46 @@ launches at leaf latency (about 3.4 ns) and is captured at a gate whose clock
 pin is at about 2.0 ns, which leaves about 10 ns at ss with OCV and no
 timing exception.
 
+**As built in run r04.** ``flow/cts.tcl`` builds the trunk as planned
+(clkbuf_16 at each hub in series from the root mux, two bus branches, the
+three gates moved to their hubs, a clkbuf_16 after each gate, a tap buffer
+at each hub and one buffer for each SRAM clock pin), and the tree builder
+makes the leaf trees below the tap and gate buffers. ``flow/post_cts.tcl``
+then pads every branch with delay cells up to the latest branch's middle
+arrival and trims early leaves. Before that padding, the branches arrive as
+follows at ss_100C_1v60 (placement estimates on the r04 placement, from a
+scratch run of the same scripts that stops after the tree):
+
+=================== ====== ============ =============== ==============
+Branch              Sinks  Input (ns)   Tree (ns)       Middle (ns)
+=================== ====== ============ =============== ==============
+correlation gate    4,171  2.76         3.70            6.19
+west hub tap          637  2.87         2.40            4.96
+fit gate            6,482  1.72         3.39            4.79
+middle hub tap        676  2.13         2.23            4.23
+cluster gate        2,754  1.72         2.60            4.14
+SRAM clock pins       1    1.72 - 2.87  0.37 - 1.40    2.53 - 4.16
+east hub tap          136  1.30         2.00            3.06
+bus branches          192  1.30         1.31 - 1.38     2.61 - 2.68
+=================== ====== ============ =============== ==============
+
+The input column is the arrival at the branch's first buffer: root mux
+0.73 ns, one hub buffer 0.45 to 0.57 ns, the repeater on the 900 um trunk
+segments about 0.38 ns, and a gate 0.4 to 0.6 ns. The correlation gate's
+tree alone takes 3.7 ns: its 4,171 sinks span 1.8 x 1.9 mm, because ten
+of them (``dout_register`` bits, which take the SRAMs' port-1 outputs) sit
+beside the north and south core edges while the rest fill the band, and
+every other
+branch is padded to it, so every sink arrives at 6.5 to 6.9 ns at ss (3.6
+to 4.0 ns at tt, 2.5 to 2.7 ns at ff), against the 3.0 to 3.8 ns window.
+Each clkbuf_16 stage costs 0.3 to 0.5 ns at ss, so the window allows about
+seven stages from the pin to a sink, gate and mux included; the built trees
+have nine to thirteen. The window is not met, and the sign-off list carries
+it (``clock_insertion``). The trunk with one root buffer for each hub in
+place of the series chain, and larger sink clusters, were tried on the r02
+placement and came out no better (5.85 to 6.54 ns, against 6.00 to 6.39 ns
+with the series trunk), because the correlation tree still set the target.
+
 Power grid
 ----------
 

@@ -1,8 +1,10 @@
 # LAYOUT PICTURES
 # IMAGE_MODE is placement (cells with the placement-density map), routed
-# (cells and signal wires) or congestion (the global router's congestion
-# map, from a database that holds global routes). The supply nets are dropped
-# from the session's copy, because their straps would hide the rest.
+# (cells and signal wires) or congestion (the RUDY routing-demand estimate,
+# which the viewer computes from the nets; its map of the global router's
+# own usage stays empty in a session that only reads the database). The
+# supply nets are dropped from the session's copy, because their straps
+# would hide the rest.
 read_db $::env(IMAGE_ODB)
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -23,7 +25,7 @@ switch $mode {
   routed {
   }
   congestion {
-    lappend options -display_option {{Heat Maps/Routing Congestion} true} \
+    lappend options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
       -display_option {Nets/* false} -display_option {Instances/* false}
   }
   default {

@@ -4,7 +4,8 @@ The requirements give the neighbour tower's 192-bit bus exactly two cycles
 of latency through its own two register stages, with ungated flops. For each
 bit this script follows tp_in[i] through buffers and inverters to the cells
 it reaches and requires: one flip-flop D pin (stage 1); from its Q, one
-flip-flop D pin (stage 2), scan data inputs aside; from that Q, the port
+flip-flop D pin (stage 2), scan data inputs, lockup latches and antenna
+diodes aside; from that Q, the port
 tp_out[i] and no other functional load; an even number of inversions on each
 leg; and both clock pins fed from the core_clk root mux through buffers and
 inverters only, with no clock gate.
@@ -22,6 +23,8 @@ BITS = 192
 REPEATER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv\w*)_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv\w*)_\d+$")
 SCAN_DATA = {"SCD", "SCE"}
+# Antenna diodes hang on routed nets as inputs with no function.
+DIODE = re.compile(r"sky130_fd_sc_hd__diode_\d+$")
 
 
 def input_pin(inst):
@@ -34,6 +37,19 @@ def output_net(inst):
         if iterm.isOutputSignal():
             return iterm.getNet()
     return None
+
+
+def scan_only(inst):
+    """A lockup latch of the scan chains: a latch whose output reaches,
+    through repeaters, only scan data inputs and scan_out ports."""
+    if not inst.getMaster().getName().startswith("sky130_fd_sc_hd__dlxtn_"):
+        return False
+    q = inst.findITerm("Q")
+    net = q.getNet() if q else None
+    if net is None:
+        return False
+    found, ports = loads(net)
+    return not found and all(port.startswith("scan_out[") for port, _ in ports)
 
 
 def loads(net, inversions=0, seen=None):
@@ -54,6 +70,8 @@ def loads(net, inversions=0, seen=None):
             found += more
             ports += [(name, inversions + bool(INVERTER.match(master))) if isinstance(name, str) else name
                       for name in more_ports]
+        elif DIODE.match(master) or scan_only(inst):
+            continue
         elif iterm.getMTerm().getName() not in SCAN_DATA:
             found.append((iterm, inversions))
     ports = [(port, inversions) if isinstance(port, str) else port for port in ports]

@@ -350,18 +350,8 @@ def check_scan(report, block):
 def check_settings(report, settings, block):
     layer = settings.get("MAX_ROUTING_LAYER")
     report.check(layer == "met4", "MAX_ROUTING_LAYER is met4", f"{layer}")
-    signal_on_met5 = []
-    for net in block.getNets():
-        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        wire = net.getWire()
-        if wire is None:
-            continue
-        for box in wire.getGeometry(False):
-            if box.getTechLayer() is not None and box.getTechLayer().getName() == "met5":
-                signal_on_met5.append(net.getName())
-                break
-    report.check(not signal_on_met5, "met5 carries no signal wire", f"{signal_on_met5[:3]}")
+    # Signal wires above met4 are sign-off's to judge (routing.top_layer in
+    # the limits), so this script does not look at routed wires.
     supply_on_met5 = any(
         box.getTechLayer() is not None and box.getTechLayer().getName() == "met5"
         for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")

@@ -8,7 +8,7 @@ update, finds 3x3 clusters and sends 64-bit cluster records to the readout
 serializer. It is one flat sky130hd hard block with eight SRAM macros, timed
 at 80 MHz at ss_100C_1v60 with hold at ff_n40C_1v95.
 
-![global placement, run r03](runs/images/r03_w6_placed.png)
+![placement, run r04](runs/images/r04_placed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with the tests that cover them
@@ -16,31 +16,32 @@ are in `doc/design_review.rst`.
 
 ## Status
 
-The RTL, the reference model and the testbench are complete at full size with
-`FIT_WINDOW = 6`, and the block is placed on its planned floorplan at
-12.5 ns. Scan chains are not stitched, and the clock tree, routing, GDS and a
-full sign-off run have not been done yet, so the block is **not signed off**.
-The placed cell count is far above the planned 38,000 (`doc/plan.rst`,
-Throughput). Every figure below names the run and commit behind it. Slacks are
-placement estimates with ideal clocks, and figures on SRAM paths rest on the
-typical-only SRAM views, so they are estimates too.
+The RTL is frozen at commit 35e2ad2 (`doc/plan.rst`, RTL freeze and die
+area). Run r04 took the frozen design through the whole flow: scan chains
+stitched by placement, the planned clock trunk with its three regional
+gates, routing on met1 to met4 with antenna repair, fill and GDS
+(`runs/r04_full_pass.rst`). The block is **not signed off**: the clock
+insertion delay misses its window by about 3 ns at ss_100C_1v60, the
+placed cell count is far above the planned 38,000, and the items in
+`signoff/pending` are open. Every figure below names the run and commit
+behind it. Figures on SRAM paths rest on the typical-only SRAM views, so
+they are estimates.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
 | Event time at most 800 core cycles | 480 cycles (`FIGURE event_cycles`) | bench workload, 35e2ad2 |
-| About 38,000 placed cells | not met: 85,289 synthesized cells, about 92,000 placed without taps | r03 synthesis (0332022), r02 placement (6d881bf) |
+| About 38,000 placed cells | not met: 85,849 synthesized cells, 153,534 placed with taps and the clock tree (about 102,000 without taps) | r04, ddd985f |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
-| Outline 3:2 at 46% utilization | 2955.5 x 1969.3 um, 46.03% at the floorplan | r03, 0332022 |
-| Setup at ss_100C_1v60, 12.5 ns | +1.70 ns at global placement, ideal clocks (estimate) | r03, 0332022 |
-| Hold at ff_n40C_1v95 | +0.06 ns at global placement, ideal clocks (estimate) | r03, 0332022 |
-| Setup and hold in both modes after routing | not run | |
-| Insertion 3.0 to 3.8 ns, skew within 0.6 ns | not run (no clock tree yet) | |
-| At least 60% of core flops behind the regional gates | not measured yet | |
-| Static IR drop within 3% per rail | not run | |
-| DRC and LVS clean | not run | |
+| Outline 3:2 at 46% utilization | 2957.34 x 1972.00 um die, 46.0% at the floorplan | r04, ddd985f |
+| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 6.50 to 6.91 ns after the tree (placement estimate) | r04 clock tree, ddd985f |
+| Skew within 0.6 ns | 0.41 ns at ss after the tree (placement estimate) | r04 clock tree, ddd985f |
+| At least 60% of core flops behind the regional gates | 88.0% | r04 clock tree, ddd985f |
+| Setup at ss_100C_1v60, hold at ff_n40C_1v95, before sign-off | +0.38 ns and +0.04 ns at global route (estimate) | r04, ddd985f |
+| Global routing | no overflow (second route; the first left three gcells over) | r04, ddd985f |
 | 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | signoff coverage, 0332022 |
 | Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | signoff mutants, 35e2ad2 |
 | Control outputs known after reset | pass | four-state check, 35e2ad2 |
+| Scan shift through all 8 chains | pass on the detailed placement | r04, ddd985f |
 
 ## Tools
 
