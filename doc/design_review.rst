@@ -55,7 +55,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        reset to 1.
      - sign-off gate-level simulation from random starts; the four-state
        simulation after reset
-     - four-state check passes; gate-level runs not done
+     - four-state check passes; sign-off gatesim passed on the clock-tree
+       netlist of run r04 (22 of 22 items, a separate run on that
+       database); on the final netlist not judged yet
    * - 5
      - Accepts 42 to 67 crossings apart. All four readout-copy slots are held
        while events wait, and event 5 overwrites event 1's raw window.
@@ -96,7 +98,7 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - 250 um column, pins alternating met2 and met4, ``tp_out`` at the x of
        ``tp_in``.
      - floorplan check script in CI
-     - passes (run r03)
+     - passes (runs r03 and r04)
    * - 10
      - A core reset alone ends with the read pointer four words behind the
        running rx write pointer. At one word per two core cycles the lead

@@ -114,3 +114,91 @@ the ratio, for detailed routing's own repair. The netlist of the tree's
 database could not be read by sign-off (a clock buffer and its output net
 shared a name); ``flow/post_route.tcl`` renames those 30 nets before
 detailed routing.
+
+Detailed routing, fill and GDS
+------------------------------
+
+Detailed routing took 2 h 47 min with its antenna rounds: 44,958 markers
+after the first pass, then 20,021, 16,913, 1,418, 72, 16 and none. Five
+rounds of antenna repair followed (261, 26, 23, 20 and 3 diodes, 333 in
+all), each with a detailed route of its own, and ended with no antenna
+violation and no routing marker. Signal wire: 5.80 m. Fill cells, metal
+fill, the final report and the GDS took about 25 minutes more. ORFS's
+stage times sum to 17,792 s (4 h 57 min), the failed first global route
+aside.
+
+.. image:: images/r04_routed.png
+
+Routing-demand estimate (RUDY) of the globally routed database; the macro
+rows show as blocked:
+
+.. image:: images/r04_congestion.png
+
+Sign-off
+--------
+
+The full ``signoff run signoff/onyx_clu.toml`` on ``6_final`` was started
+once the flow ended, and had not finished when the session closed: it had
+passed bench, size, coverage, structure and equiv by then, and its other
+figures are not known. A run of the timing, layout and structural checks on
+the routed database before metal fill (``5_route``, ``-D final=5_route``)
+finished its parts as follows:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  grid         6 of 7 items passed
+         fail pins: 1673160 supply pins are on no net of their kind
+   PASS  crossings    7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   FAIL  electrical   8 of 19 items passed
+         fail slew/func/ss_100C_1v60: 2816 pins over; worst u_hist2/u_macro/addr0[3] 1.509 ns (at most 0.75)
+         fail fanout/func/ss_100C_1v60: 2 pins over; worst clkbuf_6_43__f_clk_gated_fit/X 24 (at most 20)
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[7]
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+   FAIL  slack        30 of 36 items passed
+         fail hold/shift/ss_100C_1v60: -3.5287 ns, u_readout/read_gray[3] to u_readout/g_sync[3].u_read_sync/stage1; 12 of 44928 endpoints
+         fail output_hold/shift/ss_100C_1v60: -2.5014 ns, u_readout/ro_valid to scan_out[7]
+         fail hold/shift/ff_n40C_1v95: -1.3612 ns; 118 of 44928 endpoints
+
+Worst slack by mode and corner (sign-off's extraction of ``5_route``):
+
+====== ============== ============ ============
+Mode   Corner         Setup (ns)   Hold (ns)
+====== ============== ============ ============
+func   ss_100C_1v60   +0.43        +0.17
+func   tt_025C_1v80   +2.72        +0.05
+func   ff_n40C_1v95   +3.69        +0.03
+shift  ss_100C_1v60   +6.77        -3.53
+shift  tt_025C_1v80   +9.50        -2.01
+shift  ff_n40C_1v95   +10.61       -1.36
+====== ============== ============ ============
+
+The functional mode closes at every corner. The worst paths are in
+sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, which are
+build output and not kept here. Every shift-mode hold miss is a functional
+D input on a crossing between the ro and core trees, or the scan_out[7]
+port that chain 7 reaches from the ro domain: in shift all domains run on
+``scan_clk``, the core tree arrives about 3 ns after the ro tree, and the
+flow repaired hold against the func SDC only. Each open item, with its
+figure and cause, is in ``signoff/pending``.
+
+Own checks on the final database
+--------------------------------
+
+.. code-block:: text
+
+   PASS       scan_shift          399 s
+   PASS       fourstate             1 s
+   PASS       floorplan            19 s
+   PASS       bus_latency           7 s
+   PASS       power_sources         4 s
+
+The first own-check run failed floorplan (the script crashed reading routed
+wires, a check that belongs to sign-off's routing check and was removed) and
+bus_latency (antenna diodes and chain 7's lockup latch counted as loads of
+the bus flops); both scripts were mended and passed on the same database.

@@ -30,18 +30,24 @@ they are estimates.
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
 | Event time at most 800 core cycles | 480 cycles (`FIGURE event_cycles`) | bench workload, 35e2ad2 |
-| About 38,000 placed cells | not met: 85,849 synthesized cells, 153,534 placed with taps and the clock tree (about 102,000 without taps) | r04, ddd985f |
+| About 38,000 placed cells | not met: 85,849 synthesized cells; 153,534 placed at the clock-tree stage, 102,167 without the 51,367 taps | r04, ddd985f |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
 | Outline 3:2 at 46% utilization | 2957.34 x 1972.00 um die, 46.0% at the floorplan | r04, ddd985f |
 | Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 6.50 to 6.91 ns after the tree (placement estimate) | r04 clock tree, ddd985f |
 | Skew within 0.6 ns | 0.41 ns at ss after the tree (placement estimate) | r04 clock tree, ddd985f |
 | At least 60% of core flops behind the regional gates | 88.0% | r04 clock tree, ddd985f |
-| Setup at ss_100C_1v60, hold at ff_n40C_1v95, before sign-off | +0.38 ns and +0.04 ns at global route (estimate) | r04, ddd985f |
-| Global routing | no overflow (second route; the first left three gcells over) | r04, ddd985f |
+| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | setup +0.43 ns at ss, hold +0.03 ns at ff (+0.17 at ss) | sign-off on the routed database (5_route), r04, ddd985f |
+| Setup and hold in shift mode | setup met; hold misses by up to 3.53 ns at ss and 1.36 ns at ff (pending) | same |
+| Slew, capacitance and fanout within limits | not met: 2,816 pins over 0.75 ns at ss, two clock buffers at fanout 24 and 23, scan_in[7] unbuffered (pending) | same |
+| Antenna, macros, placement, crossings, equivalence | pass | same |
+| Supply pins on their nets | not met: 1,673,160 pins on no supply net (pending) | same |
+| Global and detailed routing | no overflow (second global route), no router marker | r04, ddd985f |
+| Static IR drop within 3% per rail; power; DRC and LVS | not judged: the full sign-off run on the final database did not finish in the session | r04 |
 | 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | signoff coverage, 0332022 |
 | Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | signoff mutants, 35e2ad2 |
 | Control outputs known after reset | pass | four-state check, 35e2ad2 |
-| Scan shift through all 8 chains | pass on the detailed placement | r04, ddd985f |
+| Scan shift through all 8 chains | pass on the final database | r04, ddd985f |
+| Bus of exactly two ungated flops | pass on the final database | r04, ddd985f |
 
 ## Tools
 
