@@ -55,9 +55,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        reset to 1.
      - sign-off gate-level simulation from random starts; the four-state
        simulation after reset
-     - four-state check passes; sign-off gatesim passed on the clock-tree
-       netlist of run r04 (22 of 22 items, a separate run on that
-       database); on the final netlist not judged yet
+     - passes: four-state check; sign-off gatesim on the final netlist of
+       run r04 (22 of 22 items)
    * - 5
      - Accepts 42 to 67 crossings apart. All four readout-copy slots are held
        while events wait, and event 5 overwrites event 1's raw window.

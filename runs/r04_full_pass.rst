@@ -138,11 +138,14 @@ Sign-off
 --------
 
 The full ``signoff run signoff/onyx_clu.toml`` on ``6_final`` was started
-once the flow ended, and had not finished when the session closed: it had
-passed bench, size, coverage, structure and equiv by then, and its other
-figures are not known. A run of the timing, layout and structural checks on
+once the flow ended, and had not finished when the session closed. By then
+it had passed bench, size, coverage, structure, equiv, antenna, crossings,
+placement, gatesim (22 of 22 items, the bench on the synthesized and the
+final netlist) and grid; its other figures are not known. A run of the timing, layout and structural checks on
 the routed database before metal fill (``5_route``, ``-D final=5_route``)
-finished its parts as follows:
+finished its parts as follows. Its grid failure does not hold for the
+final database, where the final report stage has connected the late cells'
+supply pins (grid passed in the full run):
 
 .. code-block:: text
 

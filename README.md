@@ -40,7 +40,8 @@ they are estimates.
 | Setup and hold in shift mode | setup met; hold misses by up to 3.53 ns at ss and 1.36 ns at ff (pending) | same |
 | Slew, capacitance and fanout within limits | not met: 2,816 pins over 0.75 ns at ss, two clock buffers at fanout 24 and 23, scan_in[7] unbuffered (pending) | same |
 | Antenna, macros, placement, crossings, equivalence | pass | same |
-| Supply pins on their nets | not met: 1,673,160 pins on no supply net (pending) | same |
+| Supply pins on their nets, grid | pass on the final database (the pre-fill database 5_route had 1,673,160 unconnected supply pins; the final report stage connects them) | sign-off on 6_final, r04, ddd985f |
+| Gate-level bench on the final netlist | pass (gatesim, 22 of 22) | sign-off on 6_final, r04, ddd985f |
 | Global and detailed routing | no overflow (second global route), no router marker | r04, ddd985f |
 | Static IR drop within 3% per rail; power; DRC and LVS | not judged: the full sign-off run on the final database did not finish in the session | r04 |
 | 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | signoff coverage, 0332022 |
