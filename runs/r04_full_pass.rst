@@ -141,7 +141,10 @@ The full ``signoff run signoff/onyx_clu.toml`` on ``6_final`` was started
 once the flow ended, and had not finished when the session closed. By then
 it had passed bench, size, coverage, structure, equiv, antenna, crossings,
 placement, gatesim (22 of 22 items, the bench on the synthesized and the
-final netlist) and grid; its other figures are not known. A run of the timing, layout and structural checks on
+final netlist), grid, mutants, macros, power, parasitics and corners, and
+failed electrical and slack with the same figures as the pre-fill run
+below; its other checks (clocks, sdc, constrained, exceptions, routing,
+rtl, ir, drc, lvs, goals, record) had not reported. A run of the timing, layout and structural checks on
 the routed database before metal fill (``5_route``, ``-D final=5_route``)
 finished its parts as follows. Its grid failure does not hold for the
 final database, where the final report stage has connected the late cells'
@@ -189,6 +192,30 @@ port that chain 7 reaches from the ro domain: in shift all domains run on
 ``scan_clk``, the core tree arrives about 3 ns after the ro tree, and the
 flow repaired hold against the func SDC only. Each open item, with its
 figure and cause, is in ``signoff/pending``.
+
+Clock on the routed database
+----------------------------
+
+``scripts/clock_report.py`` on ``5_route`` with sign-off's extracted
+parasitics for each corner:
+
+.. code-block:: text
+
+   Corner          Sinks     Min     Max    Mean    Skew   (ns, late rising arrival)
+   ss_100C_1v60    15255   6.447   7.361   6.733   0.914
+   tt_025C_1v80    15255   3.514   4.110   3.672   0.596
+   ff_n40C_1v95    15255   2.315   2.706   2.417   0.391
+   Registers 15240, of which 13407 behind a regional gate (88.0%). SRAM clock pins 15.
+   Earliest at ss_100C_1v60: u_lane0/ring[207]$_DFFE_PP_/CLK 6.447 ns. Latest: u_correlation/dout_register[98]$_DFF_P_/CLK 7.361 ns.
+   FAIL  clock_insertion: insertion at ss_100C_1v60 is at most 3.8 ns  (7.361 ns)
+   FAIL  clock_skew: skew at ss_100C_1v60 is at most 0.6 ns  (0.914 ns)
+   PASS  gated_share: at least 60% of registers are gated  (88.0%)
+
+Skew at ss grew from 0.41 ns (placement estimate) to 0.91 ns; the latest
+sink is one of the ten correlation registers beside the core edges. In this
+run the script also failed its clock_tree item on 507 antenna diodes that
+hang on clock nets; it now passes over diodes, and a second run with that
+change had not finished at the close of the session.
 
 Own checks on the final database
 --------------------------------

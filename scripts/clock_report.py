@@ -52,6 +52,10 @@ proc walk {{net gated repeaters}} {{
     set cell [get_cells -of_objects $pin]
     set lib [get_lib_cells -of_objects $cell]
     set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {{[string match *__diode_* [get_name $lib]]}} {{
+      # Antenna diodes hang on routed clock nets and carry no clock.
+      continue
+    }}
     if {{[get_property $lib is_buffer] || [get_property $lib is_inverter]}} {{
       if {{$output ne ""}} {{
         walk $output $gated [expr {{$repeaters + 1}}]

@@ -21,7 +21,8 @@ area). Run r04 took the frozen design through the whole flow: scan chains
 stitched by placement, the planned clock trunk with its three regional
 gates, routing on met1 to met4 with antenna repair, fill and GDS
 (`runs/r04_full_pass.rst`). The block is **not signed off**: the clock
-insertion delay misses its window by about 3 ns at ss_100C_1v60, the
+insertion delay misses its window by about 3.5 ns at ss_100C_1v60 and the
+skew its limit, the
 placed cell count is far above the planned 38,000, and the items in
 `signoff/pending` are open. Every figure below names the run and commit
 behind it. Figures on SRAM paths rest on the typical-only SRAM views, so
@@ -33,17 +34,18 @@ they are estimates.
 | About 38,000 placed cells | not met: 85,849 synthesized cells; 153,534 placed at the clock-tree stage, 102,167 without the 51,367 taps | r04, ddd985f |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
 | Outline 3:2 at 46% utilization | 2957.34 x 1972.00 um die, 46.0% at the floorplan | r04, ddd985f |
-| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 6.50 to 6.91 ns after the tree (placement estimate) | r04 clock tree, ddd985f |
-| Skew within 0.6 ns | 0.41 ns at ss after the tree (placement estimate) | r04 clock tree, ddd985f |
-| At least 60% of core flops behind the regional gates | 88.0% | r04 clock tree, ddd985f |
-| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | setup +0.43 ns at ss, hold +0.03 ns at ff (+0.17 at ss) | sign-off on the routed database (5_route), r04, ddd985f |
+| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 6.45 to 7.36 ns (3.51 to 4.11 at tt, 2.32 to 2.71 at ff) | clock report on the routed database with sign-off's extraction, r04, ddd985f |
+| Skew within 0.6 ns | not met: 0.91 ns at ss (0.60 at tt, 0.39 at ff); 0.41 ns at the tree stage by placement estimate | same |
+| At least 60% of core flops behind the regional gates | 88.0% (13,407 of 15,240 core_clk registers) | same |
+| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | setup +0.43 ns at ss, hold +0.03 ns at ff (+0.17 at ss) | sign-off on 6_final and on 5_route (equal figures), r04, ddd985f |
 | Setup and hold in shift mode | setup met; hold misses by up to 3.53 ns at ss and 1.36 ns at ff (pending) | same |
 | Slew, capacitance and fanout within limits | not met: 2,816 pins over 0.75 ns at ss, two clock buffers at fanout 24 and 23, scan_in[7] unbuffered (pending) | same |
 | Antenna, macros, placement, crossings, equivalence | pass | same |
 | Supply pins on their nets, grid | pass on the final database (the pre-fill database 5_route had 1,673,160 unconnected supply pins; the final report stage connects them) | sign-off on 6_final, r04, ddd985f |
 | Gate-level bench on the final netlist | pass (gatesim, 22 of 22) | sign-off on 6_final, r04, ddd985f |
 | Global and detailed routing | no overflow (second global route), no router marker | r04, ddd985f |
-| Static IR drop within 3% per rail; power; DRC and LVS | not judged: the full sign-off run on the final database did not finish in the session | r04 |
+| Power on the workload | power check passed; its figures go into the report written at the end of the run, which did not finish | sign-off on 6_final, r04 |
+| Static IR drop within 3% per rail; DRC and LVS | not judged: the full sign-off run on the final database did not finish in the session | r04 |
 | 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | signoff coverage, 0332022 |
 | Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | signoff mutants, 35e2ad2 |
 | Control outputs known after reset | pass | four-state check, 35e2ad2 |
