@@ -215,7 +215,7 @@ Skew at ss grew from 0.41 ns (placement estimate) to 0.91 ns; the latest
 sink is one of the ten correlation registers beside the core edges. In this
 run the script also failed its clock_tree item on 507 antenna diodes that
 hang on clock nets; it now passes over diodes, and a second run with that
-change had not finished at the close of the session.
+change gave the same arrivals and passed clock_tree.
 
 Own checks on the final database
 --------------------------------
