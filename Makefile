@@ -51,7 +51,7 @@ ci: model-test mutants coverage fourstate flow-global-place early floorplan-chec
 # against signoff/pending. Both run even when the first fails.
 SIGNOFF_OUT := build/signoff/full
 
-signoff: flow-final
+signoff: flow-eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
 	python3 scripts/own_checks.py --parasitics $(SIGNOFF_OUT)/parasitics || status=1; \

@@ -598,6 +598,40 @@ further would take a shorter trunk (the gate regions lie up to 2.2 mm from
 the pin) or fewer tree levels than the 15,000 sinks allow at this cell
 strength.
 
+Closure on the routed database
+------------------------------
+
+From run r06 on, the flow ends with an ECO stage on the routed database
+(``make flow-eco``): ``flow/eco.tcl`` edits and routes incrementally in one
+session, ``flow/eco_finish.tcl`` repairs antennas and fills in a second,
+and the flow's own final-report and GDS steps write ``6_final.odb`` and
+``6_final.gds`` of the ``eco`` variant, which sign-off reads. It mends what
+only the routed design shows, as run r05's sign-off found it:
+
+- Clock nets on met1 and met2. The platform's clock layer range (met3 to
+  met4) is set at the floorplan and is not in force at global route: the
+  guides of the correlation gate's trunk net ran 742 um on met1 and
+  1,040 um on met2, and the routed net 953 um on the two. The stage routes
+  every clock net longer than 200 um that runs over a tenth of its span on
+  met1 and met2 again with clock layers met3 to met4.
+- Antenna diodes on clock nets. The 30% margin pass at global route put up
+  to 93 diodes on one SRAM clock net (the SRAMs' clock pins have a small
+  gate area); the stage removes them from every clock net that it routes
+  again, and the antenna repair after routing puts back what the new wire
+  needs.
+- Clock slew. A far-sink or SRAM branch whose wire slews over 0.13 ns at
+  tt takes a clkbuf_16 at the centre of its loads (two over 1,500 um), and
+  the balancing delay cells in front of the branch buffer give back about
+  0.27 ns a repeater. Trunk and tree nets take no repeater, since each
+  adds a stage to every sink behind it.
+- Slew, capacitance and fanout: ``repair_design`` with 10% and 15%
+  margins, first on the extraction, then on placement estimates for the
+  buffers that the first pass made.
+- Setup and hold at ss, tt and ff, with a hold margin of 0.15 ns (the
+  repair reads placement estimates for the nets that are routed anew).
+
+Only new and resized cells are legalized; every other cell stays locked.
+
 Power grid
 ----------
 

@@ -13,7 +13,7 @@ SRAM_LEFS := $(FLOW_WORK)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	$(FLOW_WORK)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-route flow-final \
-        flow-timing flow-check flow-image flow-clean
+        flow-eco flow-timing flow-check flow-image flow-clean
 
 # SRAM LIBERTY
 # The kit's 0.04 ns limit on address and mask pins is dropped in this copy.
@@ -86,6 +86,38 @@ flow-route: flow-cts
 flow-final: flow-cts
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
+# ECO ON THE ROUTED DATABASE
+# flow/eco.tcl mends the routed base database (clock layers and slew, the
+# SDC's electrical limits, hold at ss, tt and ff) and routes it again;
+# flow/eco_finish.tcl repairs antennas, fills and writes 6_1_fill.odb of the
+# eco variant; the flow's final report and GDS steps then make its
+# 6_final.odb and 6_final.gds, which sign-off reads. The stage runs again
+# only when the content of its inputs changed: the stamp holds their sums.
+ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/onyx_clu/eco
+ECO_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+	$(FLOW_RESULTS)/6_1_fill.sdc flow/eco.tcl flow/eco_finish.tcl flow/config.mk \
+	flow/padding.tcl constraints/func.sdc $(FLOW_MAKEFILE)
+TT_LIB_FILES := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	$(abspath $(SRAM_LIBS))
+ORFS_ECO := $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES)
+flow-eco: flow-final
+	mkdir -p $(ECO_RESULTS)
+	md5sum $(ECO_INPUTS) > $(ECO_RESULTS)/inputs.new
+	if ! cmp -s $(ECO_RESULTS)/inputs.new $(ECO_RESULTS)/inputs.md5 || \
+	   [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/inputs.md5 && \
+	  cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    CORNERS="slow typ fast" TYP_LIB_FILES="$(TT_LIB_FILES)" \
+	    ONYX_ECO_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb \
+	    ONYX_ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish && \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	  $(ORFS_ECO) do-6_report do-gds && \
+	  mv $(ECO_RESULTS)/inputs.new $(ECO_RESULTS)/inputs.md5; \
+	fi
+	test -f $(ECO_RESULTS)/inputs.md5
+
 # REPORTS
 TIMING_STAGE ?= 3_3_place_gp
 flow-timing:
@@ -95,14 +127,16 @@ flow-check:
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk
 
 # The pictures need no display: Qt draws off screen. The placement picture
-# comes from the latest placed database, the routed and congestion pictures
-# from the final and the globally routed one.
+# comes from the latest placed database, the routed picture from the final
+# one (after the ECO where it has run), the congestion picture from the
+# globally routed one.
 IMAGE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
 flow-image:
 	IMAGE_ODB=$(lastword $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb)) \
 	IMAGE_PNG=$(CURDIR)/$(FLOW_WORK)/placed.png IMAGE_MODE=placement $(IMAGE)
-	if [ -f $(FLOW_RESULTS)/6_final.odb ]; then \
-	  IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(FLOW_WORK)/routed.png IMAGE_MODE=routed $(IMAGE); fi
+	final=$(lastword $(wildcard $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb)); \
+	if [ -n "$$final" ]; then \
+	  IMAGE_ODB=$$final IMAGE_PNG=$(CURDIR)/$(FLOW_WORK)/routed.png IMAGE_MODE=routed $(IMAGE); fi
 	if [ -f $(FLOW_RESULTS)/5_1_grt.odb ]; then \
 	  IMAGE_ODB=$(FLOW_RESULTS)/5_1_grt.odb IMAGE_PNG=$(CURDIR)/$(FLOW_WORK)/congestion.png IMAGE_MODE=congestion $(IMAGE); fi
 

@@ -17,22 +17,25 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 RESULTS = "build/flow/results/sky130hd/onyx_clu/base"
+FINAL = "build/flow/results/sky130hd/onyx_clu/eco/6_final.odb"
 PYTHON = sys.executable
 
 
 def checks(args):
-    final = f"{args.results}/6_final.odb"
+    final = args.final
     spef = f"{args.parasitics}/{{corner}}.spef"
     return [
         ("scan_shift", ["scan_shift"],
-         [PYTHON, "scripts/scan_shift_sim.py", "--odb", final, "--out", f"{args.out}/scan_shift"]),
+         [PYTHON, "scripts/scan_shift_sim.py", "--odb", final, "--chains",
+          f"{args.results}/scan_chains.json", "--out", f"{args.out}/scan_shift"]),
         ("fourstate", ["fourstate"],
          [PYTHON, "scripts/fourstate_sim.py", "--out", f"{args.out}/fourstate"]),
         ("clock", ["clock_tree", "clock_insertion", "clock_skew", "gated_share"],
          [PYTHON, "scripts/clock_report.py", "--odb", final, "--spef", spef,
           "--corners", *args.corners]),
         ("floorplan", ["floorplan"],
-         [PYTHON, "scripts/check_floorplan.py", "--results", args.results, "--odb", final]),
+         [PYTHON, "scripts/check_floorplan.py", "--results", args.results, "--odb", final,
+          "--floorplan", f"{args.results}/2_1_floorplan.odb"]),
         ("bus_latency", ["bus_latency"],
          ["openroad", "-python", "-no_init", "-no_splash", "-exit", "scripts/bus_latency.py", final]),
         ("power_sources", ["power_sources"],
@@ -53,7 +56,10 @@ def pending_keys(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--results", default=RESULTS)
+    parser.add_argument("--results", default=RESULTS,
+                        help="the base flow's results (floorplan and placement)")
+    parser.add_argument("--final", default=FINAL,
+                        help="the routed database after the ECO stage")
     parser.add_argument("--parasitics", default="build/signoff/full/parasitics",
                         help="folder of the sign-off run's extracted CORNER.spef files")
     parser.add_argument("--corners", nargs="+", default=["ss_100C_1v60", "ff_n40C_1v95"])

@@ -118,7 +118,7 @@ def main():
                     "at gate level and compare each scan_out with it. "
                     "Exit status 1 when a chain fails, 2 when the simulation cannot run.")
     parser.add_argument("--odb", type=Path,
-                        default=Path("build/flow/results/sky130hd/onyx_clu/base/6_final.odb"))
+                        default=Path("build/flow/results/sky130hd/onyx_clu/eco/6_final.odb"))
     parser.add_argument("--netlist", type=Path, help="simulate this netlist instead of writing one from --odb")
     parser.add_argument("--chains", type=Path, help="chain file of the stitch (default: scan_chains.json "
                         "beside --odb)")

@@ -4,12 +4,12 @@ patience = 4
 
 [vars]
 results = "build/flow/results/sky130hd/onyx_clu/base"
-final = "6_final"
+eco = "build/flow/results/sky130hd/onyx_clu/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/$final.odb"
-gds = "$results/$final.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,56 @@
+# ECO: ANTENNAS AND FILL
+# Run by flow.mk after flow/eco.tcl, in a session of its own, on the routed
+# ECO database (6_0_eco.odb of the eco variant). Rerouted nets can break
+# antenna rules again, and the ECO removed the diodes of the clock nets
+# that it routed anew, so antennas are checked and repaired with a detailed
+# route after each repair, as the flow's own routing stage does; then fill
+# cells and supply connections. Writes 6_1_fill.odb, from which the flow's
+# final report and GDS steps make 6_final.odb and 6_final.gds.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco.odb 6_1_fill.sdc
+source $::env(ONYX_FLOW)/padding.tcl
+set_thread_count $::env(NUM_CORES)
+# The ECO database has none; a routed database of the base flow has them.
+remove_fillers
+
+# The antenna repair names each new diode ANTENNA_<n>, counting on from
+# the number of diodes in the design, and stops with a segmentation fault
+# when that name is taken (run r06: flow/eco.tcl had removed 956 diodes
+# from the middle of the numbering). The diodes are numbered 1 to N again
+# first, through temporary names, so that the names after N are free.
+set block [ord::get_db_block]
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+    lappend diodes [list [string range [$inst getName] 8 end] $inst]
+  }
+}
+set diodes [lsort -integer -index 0 $diodes]
+foreach entry $diodes {
+  [lindex $entry 1] rename ANTENNA_renumber_[lindex $entry 0]
+}
+set index 0
+foreach entry $diodes {
+  [lindex $entry 1] rename ANTENNA_[incr index]
+}
+utl::info FLW 983 "$index antenna diodes numbered ANTENNA_1 to ANTENNA_$index."
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -or_seed $::env(OR_SEED) \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+set rounds 0
+while {[set violations [check_antennas]] && $rounds < 5} {
+  incr rounds
+  utl::info FLW 981 "Antenna round $rounds: $violations nets break a rule."
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 982 "Nets are unrouted after the antenna repair."
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

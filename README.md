@@ -16,6 +16,8 @@ are in `doc/design_review.rst`.
 
 ## Status
 
+Run r06 (`runs/r06_routed_eco.rst`) added an ECO stage on the routed database (`make flow-eco`). Its sign-off ended SIGNOFF FAIL: 23 checks pass, antenna and clock slew now pass, slew misses fell from 2,907 to 71 pins, but the ECO left four clock trunk nets open (LVS, routing, DRC minimum area, parasitics fail) and hold misses by up to 0.19 ns; insertion 3.88 to 5.22 ns and skew 1.34 ns at ss with sign-off's extraction. Each miss is in `signoff/pending`. The sign-off run read the pending list before the rows for the opens and the floorplan trace were added. The table below still gives run r05's figures.
+
 The RTL is frozen at commit 35e2ad2 (`doc/plan.rst`, RTL freeze and die
 area). Run r05 took the frozen design through the whole flow with clock
 trees of the flow's own (bisection with inverter levels, a trunk wire for
