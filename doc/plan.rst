@@ -602,11 +602,16 @@ Closure on the routed database
 ------------------------------
 
 From run r06 on, the flow ends with an ECO stage on the routed database
-(``make flow-eco``): ``flow/eco.tcl`` edits and routes incrementally in one
-session, ``flow/eco_finish.tcl`` repairs antennas and fills in a second,
-and the flow's own final-report and GDS steps write ``6_final.odb`` and
-``6_final.gds`` of the ``eco`` variant, which sign-off reads. It mends what
-only the routed design shows, as run r05's sign-off found it:
+(``make flow-eco``), in sessions of their own: ``flow/eco.tcl`` edits and
+routes incrementally (``6_0_eco.odb``); from run r07 on,
+``flow/eco_extract.tcl`` extracts that database once per corner and
+``flow/eco_timing.tcl`` repairs slew, capacitance and hold on those
+extractions and routes again (``6_0_eco_timing.odb``);
+``flow/eco_finish.tcl`` repairs antennas and fills; and the flow's own
+final-report and GDS steps write ``6_final.odb`` and ``6_final.gds`` of
+the ``eco`` variant, which sign-off reads. Each session runs only when the
+content of its inputs or its command changed (``flow/stage.sh``). It mends
+what only the routed design shows, as run r05's sign-off found it:
 
 - Clock nets on met1 and met2. The platform's clock layer range (met3 to
   met4) is set at the floorplan and is not in force at global route: the
@@ -631,6 +636,27 @@ only the routed design shows, as run r05's sign-off found it:
   repair reads placement estimates for the nets that are routed anew).
 
 Only new and resized cells are legalized; every other cell stays locked.
+
+Run r06 showed what the first session alone leaves: hold misses of up to
+0.19 ns on scan links between branches, since the hold repair read
+placement estimates for the rerouted clock nets, and 71 slew misses on
+nets whose routed wire is longer than estimated. The timing session
+(run r07 on) repairs both against an extraction of the routed wires, one
+per corner with the kit's OpenRCX rules of that corner (max, nom and min
+for ss, tt and ff) and the kit's contact resistances, which the tech LEF
+lacks; it changes no clock net. Two faults of the router shape the
+sessions:
+
+- The detailed route after an antenna repair can break nets with a
+  non-default rule that it was not asked to change (run r06: four clock
+  trunk nets, none given a diode, each lost a met3 or met4 segment between
+  a pin's via stack and the trunk wire and came out open). Both later
+  sessions remove the wires of every such net before each detailed route,
+  so that the router lays them anew along their guides.
+- An extraction in the session that routes afterwards rewrites the wires
+  in an order that the detailed router misreads as slanted segments
+  (DRT-1010 on 44 wires with none); the extractions therefore run in
+  sessions of their own.
 
 Power grid
 ----------

@@ -1,13 +1,13 @@
 # ECO: ANTENNAS AND FILL
-# Run by flow.mk after flow/eco.tcl, in a session of its own, on the routed
-# ECO database (6_0_eco.odb of the eco variant). Rerouted nets can break
+# Run by flow.mk after flow/eco_timing.tcl, in a session of its own, on the routed
+# ECO database (6_0_eco_timing.odb of the eco variant). Rerouted nets can break
 # antenna rules again, and the ECO removed the diodes of the clock nets
 # that it routed anew, so antennas are checked and repaired with a detailed
 # route after each repair, as the flow's own routing stage does; then fill
 # cells and supply connections. Writes 6_1_fill.odb, from which the flow's
 # final report and GDS steps make 6_final.odb and 6_final.gds.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco.odb 6_1_fill.sdc
+load_design 6_0_eco_timing.odb 6_1_fill.sdc
 source $::env(ONYX_FLOW)/padding.tcl
 set_thread_count $::env(NUM_CORES)
 # The ECO database has none; a routed database of the base flow has them.
@@ -38,11 +38,30 @@ utl::info FLW 983 "$index antenna diodes numbered ANTENNA_1 to ANTENNA_$index."
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -or_seed $::env(OR_SEED) \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+# The detailed route after an antenna repair reroutes parts of the nets
+# with a non-default rule (the clock trunk's) and can leave them open: in
+# run r06, four of the 35 such nets, none of which had been given a diode,
+# came out in two to four pieces, each missing a met3 or met4 segment
+# between a pin's via stack and the trunk wire. Their wires are removed
+# before each such route, so that the router lays them anew along their
+# guides; in the replay of r06's first round all 35 came out whole.
+proc clear_ndr_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 989 "Wires of $count nets with a non-default rule removed for routing anew."
+}
+
 set rounds 0
 while {[set violations [check_antennas]] && $rounds < 5} {
   incr rounds
   utl::info FLW 981 "Antenna round $rounds: $violations nets break a rule."
   repair_antennas
+  clear_ndr_wires
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

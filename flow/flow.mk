@@ -87,36 +87,55 @@ flow-final: flow-cts
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # ECO ON THE ROUTED DATABASE
-# flow/eco.tcl mends the routed base database (clock layers and slew, the
-# SDC's electrical limits, hold at ss, tt and ff) and routes it again;
-# flow/eco_finish.tcl repairs antennas, fills and writes 6_1_fill.odb of the
-# eco variant; the flow's final report and GDS steps then make its
-# 6_final.odb and 6_final.gds, which sign-off reads. The stage runs again
-# only when the content of its inputs changed: the stamp holds their sums.
+# Three stages, each in a session of its own, on the eco variant:
+#   flow/eco.tcl mends the routed base database (clock layers and slew, the
+#     SDC's electrical limits, setup and hold on placement estimates) and
+#     routes it again: 6_0_eco.odb;
+#   flow/eco_extract.tcl extracts that routed database at each corner, and
+#     flow/eco_timing.tcl repairs slew, capacitance and hold on those
+#     extractions, leaving the clock nets alone, and routes again:
+#     6_0_eco_timing.odb;
+#   flow/eco_finish.tcl repairs antennas and fills: 6_1_fill.odb; the
+#     flow's final report and GDS steps then make its 6_final.odb and
+#     6_final.gds, which sign-off reads.
+# flow/stage.sh runs a stage only when the content of its inputs or its
+# command changed (the stamps beside the results hold their sums), so a
+# change to one stage restarts the flow from that stage.
 ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/onyx_clu/eco
-ECO_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-	$(FLOW_RESULTS)/6_1_fill.sdc flow/eco.tcl flow/eco_finish.tcl flow/config.mk \
-	flow/padding.tcl constraints/func.sdc $(FLOW_MAKEFILE)
+ECO_LOGS := $(FLOW_WORK)/logs/sky130hd/onyx_clu/eco
+ECO_COMMON := flow/config.mk flow/padding.tcl constraints/func.sdc
 TT_LIB_FILES := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	$(abspath $(SRAM_LIBS))
 ORFS_ECO := $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES)
+ECO_CORNERS := CORNERS="slow typ fast" TYP_LIB_FILES="$(TT_LIB_FILES)"
+# One extraction of 6_0_eco.odb per corner (flow/eco_extract.tcl): $(1) is
+# the corner, $(2) the kit's OpenRCX rules for it.
+RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+eco_extract = ONYX_EXTRACT_ODB=$(ECO_RESULTS)/6_0_eco.odb \
+	ONYX_EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(2).calibre \
+	ONYX_EXTRACT_SPEF=$(ECO_RESULTS)/6_0_eco_$(1).spef \
+	openroad -no_init -no_splash -exit flow/eco_extract.tcl > $(ECO_LOGS)/6_0_eco_extract_$(1).log 2>&1
 flow-eco: flow-final
-	mkdir -p $(ECO_RESULTS)
-	md5sum $(ECO_INPUTS) > $(ECO_RESULTS)/inputs.new
-	if ! cmp -s $(ECO_RESULTS)/inputs.new $(ECO_RESULTS)/inputs.md5 || \
-	   [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
-	  rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/inputs.md5 && \
-	  cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    CORNERS="slow typ fast" TYP_LIB_FILES="$(TT_LIB_FILES)" \
-	    ONYX_ECO_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb \
-	    ONYX_ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef && \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish && \
-	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
-	  $(ORFS_ECO) do-6_report do-gds && \
-	  mv $(ECO_RESULTS)/inputs.new $(ECO_RESULTS)/inputs.md5; \
-	fi
-	test -f $(ECO_RESULTS)/inputs.md5
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	flow/stage.sh $(ECO_RESULTS)/6_0_eco.md5 $(ECO_RESULTS)/6_0_eco.odb \
+	  $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_1_fill.sdc \
+	  flow/eco.tcl $(ECO_COMMON) -- \
+	  'cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_CORNERS) \
+	     ONYX_ECO_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb \
+	     ONYX_ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef'
+	flow/stage.sh $(ECO_RESULTS)/6_0_eco_timing.md5 $(ECO_RESULTS)/6_0_eco_timing.odb \
+	  $(ECO_RESULTS)/6_0_eco.odb flow/eco_extract.tcl flow/eco_timing.tcl $(ECO_COMMON) -- \
+	  '$(call eco_extract,slow,max) & slow=$$!; $(call eco_extract,typ,nom) & typ=$$!; \
+	   $(call eco_extract,fast,min) & fast=$$!; \
+	   wait $$slow && wait $$typ && wait $$fast && \
+	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing $(ECO_CORNERS)'
+	flow/stage.sh $(ECO_RESULTS)/6_final.md5 $(ECO_RESULTS)/6_final.gds \
+	  $(ECO_RESULTS)/6_0_eco_timing.odb $(ECO_RESULTS)/6_1_fill.sdc flow/eco_finish.tcl $(ECO_COMMON) -- \
+	  'rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* && \
+	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish && \
+	   test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	   $(ORFS_ECO) do-6_report do-gds'
 
 # REPORTS
 TIMING_STAGE ?= 3_3_place_gp

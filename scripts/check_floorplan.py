@@ -290,7 +290,8 @@ def check_pins(report, block):
 
 
 def next_flop(block, net, flops):
-    # Follow buffers and lockup latches to the next scan input.
+    # Follow buffers, delay cells (the timing repair adds clkdlybuf and
+    # dlymetal cells) and lockup latches to the next scan input.
     seen = set()
     pending = [net]
     while pending:
@@ -307,7 +308,7 @@ def next_flop(block, net, flops):
                     return inst
                 continue
             outputs = [term for term in inst.getITerms() if term.isOutputSignal()]
-            if len(outputs) == 1 and re.search(r"__(buf|clkbuf|dlygate|dlxtn|dlxbn)", inst.getMaster().getName()):
+            if len(outputs) == 1 and re.search(r"__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|dlxtn|dlxbn)", inst.getMaster().getName()):
                 pending.append(outputs[0].getNet())
     return None
 

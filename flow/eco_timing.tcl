@@ -1,0 +1,188 @@
+# ECO: HOLD, SLEW AND CAPACITANCE ON THE ROUTED ECO DATABASE
+# Run by flow.mk after flow/eco.tcl, in a session of its own, on its routed
+# database (6_0_eco.odb of the eco variant), at the slow, typical and fast
+# corners. flow/eco.tcl repairs hold and slew on placement estimates of
+# the nets that it routes anew; once routed, the correlation branch came
+# out later than estimated, and scan links from one branch to another
+# missed hold by up to 0.187 ns at sign-off, with 71 pins over the slew
+# limit (run r06). This stage repairs them against an extraction of the
+# routed wires and changes no clock net:
+#
+#   1. The extractions of the routed database that flow/eco_extract.tcl
+#      wrote, one per corner with the kit's OpenRCX rules of that corner
+#      (max for slow, nom for typical, min for fast). In run r06 the
+#      platform's single set of rules, read for all three corners, gave
+#      hold at ss 0.35 ns better than sign-off's extraction did.
+#   2. repair_design against the SDC's slew, capacitance and fanout
+#      limits, with margins, on the extraction.
+#   3. repair_timing for hold with ECO_HOLD_MARGIN at all three corners,
+#      on the same extraction. New cells have no wire yet, which counts as
+#      no delay: a hold repair on that view errs towards more delay.
+#   4. Legalization of the new and resized cells alone, every other cell
+#      locked; the wires of each net whose pins changed or moved are
+#      removed, and global and detailed routing run incrementally.
+#
+# Clock nets are left alone: repair_design and repair_timing take no clock
+# net, and the check after the edits stops the stage if one changed.
+# Writes 6_0_eco_timing.odb, which flow/eco_finish.tcl reads.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(ONYX_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ONYX_FLOW)/padding.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+
+set ::block [ord::get_db_block]
+# The margin covers the antenna diodes and reroutes of flow/eco_finish.tcl
+# that come after this stage, and the difference between these
+# extractions and sign-off's.
+set ::ECO_HOLD_MARGIN 0.15
+
+proc worst_slack {scene min_max} {
+  # The raw call gives seconds.
+  return [format %.3f [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $scene] $min_max]}]]
+}
+
+proc report_figures {label} {
+  set parts {}
+  foreach scene {slow typ fast} {
+    lappend parts "$scene setup [worst_slack $scene max] hold [worst_slack $scene min]"
+  }
+  utl::info FLW 991 "$label: [join $parts {, }] (ns)"
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  utl::info FLW 992 "$label: [llength [regexp -all -inline -line {\(VIOLATED\)$} $text]] slew, capacitance and fanout violations at any corner."
+}
+
+# 1. EXTRACTIONS, ONE PER CORNER
+foreach scene {slow typ fast} {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_0_eco_$scene.spef
+}
+report_figures "before, on the extraction"
+
+# Each cell's master and place, each net's pins, and the clock nets.
+set cells_before [dict create]
+foreach inst [$::block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  set ids {}
+  foreach iterm [$net getITerms] {
+    lappend ids [$iterm getId]
+  }
+  return [lsort -integer $ids]
+}
+set nets_before [dict create]
+set clocks_before [dict create]
+foreach net [$::block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clocks_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# 2. SLEW, CAPACITANCE AND FANOUT
+repair_design -slew_margin 10 -cap_margin 15
+
+# 3. HOLD
+repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN
+report_figures "after the repairs, on the extraction and unwired new nets"
+
+set changed_clocks 0
+dict for {name pins} $clocks_before {
+  set net [$::block findNet $name]
+  if {$net eq "NULL" || [net_pins $net] ne $pins} {
+    utl::warn FLW 993 "Clock net $name changed in the repair."
+    incr changed_clocks
+  }
+}
+if {$changed_clocks} {
+  utl::error FLW 994 "$changed_clocks clock nets changed; this stage leaves the clock tree alone."
+}
+
+# 4. LEGALIZATION OF NEW AND RESIZED CELLS ALONE
+set locked {}
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  lassign [dict get $cells_before $name] master x y status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set new_cells 0
+set changed_cells 0
+set touched [dict create]
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master x y status
+    lassign [$inst getLocation] nx ny
+    if {$master eq [[$inst getMaster] getName] && $x == $nx && $y == $ny} continue
+    incr changed_cells
+  } else {
+    incr new_cells
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$::block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+utl::info FLW 995 "$new_cells new cells, $changed_cells resized or moved; [dict size $touched] nets to route again."
+
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Nets with a non-default rule (the clock trunk's) are laid anew as well:
+# a detailed route that leaves them in place can break them (run r06: four
+# trunk nets came out open after the antenna repair's reroute, see
+# flow/eco_finish.tcl).
+proc clear_ndr_wires {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 998 "Wires of $count nets with a non-default rule removed for routing anew."
+}
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+clear_ndr_wires
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_timing_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -or_seed $::env(OR_SEED) \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 996 "The timing ECO left nets unrouted."
+}
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_timing.odb
