@@ -107,3 +107,10 @@ Own checks with sign-off's extraction: insertion 3.879 to 5.219 ns at ss
 (1.430 to 1.890 at ff), skew 1.340 ns; gated share 88.0%; scan shift passes
 (after the own-check runner was pointed at the base chain file); the
 floorplan check's chain trace fails for scan_in[0] and scan_in[7].
+
+Run r07 found the cause of the four opens: the detailed route after the
+antenna repair in ``flow/eco_finish.tcl`` broke those nets, which the
+database before it had whole (``runs/r07_eco_timing.rst``). The r06 pending
+rows had named the driver reconnection in ``flow/eco.tcl`` as the likely
+cause. The floorplan check's trace stopped at the repair's clkdlybuf
+cells on those two chains; from r07 on it follows them.

@@ -8,7 +8,7 @@ update, finds 3x3 clusters and sends 64-bit cluster records to the readout
 serializer. It is one flat sky130hd hard block with eight SRAM macros, timed
 at 80 MHz at ss_100C_1v60 with hold at ff_n40C_1v95.
 
-![routed layout, run r05](runs/images/r05_routed.png)
+![routed layout, run r07](runs/images/r07_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with the tests that cover them
@@ -16,51 +16,52 @@ are in `doc/design_review.rst`.
 
 ## Status
 
-Run r06 (`runs/r06_routed_eco.rst`) added an ECO stage on the routed database (`make flow-eco`). Its sign-off ended SIGNOFF FAIL: 23 checks pass, antenna and clock slew now pass, slew misses fell from 2,907 to 71 pins, but the ECO left four clock trunk nets open (LVS, routing, DRC minimum area, parasitics fail) and hold misses by up to 0.19 ns; insertion 3.88 to 5.22 ns and skew 1.34 ns at ss with sign-off's extraction. Each miss is in `signoff/pending`. The sign-off run read the pending list before the rows for the opens and the floorplan trace were added. The table below still gives run r05's figures.
+Run r07 (`runs/r07_eco_timing.rst`) is the latest full pass: run r05's
+routed database through the ECO stage on the routed database
+(`make flow-eco`: clock rerouting and repeaters, a timing session on
+per-corner extractions, antenna repair and fill; design plan, Closure on
+the routed database). Its sign-off (`make signoff JOBS=14`) ended SIGNOFF
+FAIL with 24 checks passed: routing, DRC, LVS, antenna, parasitics and
+func timing at ss, tt and ff pass; slack failed on shift-mode hold at ff
+(-0.109 ns, 149 rx link reads) and on a stale pending row, electrical is
+open (91 slew and 6 capacitance pins on six undersized repeaters of the
+timing session). The clock insertion (4.19 to 5.19 ns) and skew (1.00 ns)
+miss their targets. Each miss is in `signoff/pending` with its figure and
+cause; that run read the pending list of run r06, and the list was then
+rewritten to r07's figures. The block is **not signed off**. Every figure
+below names the run and commit behind it. Figures on SRAM paths rest on
+the typical-only SRAM views, so they are estimates.
 
 The RTL is frozen at commit 35e2ad2 (`doc/plan.rst`, RTL freeze and die
-area). Run r05 took the frozen design through the whole flow with clock
-trees of the flow's own (bisection with inverter levels, a trunk wire for
-each hub and gate), a shift-mode clock balance and hold repair, and routing
-on met1 to met4 with antenna repair, fill and GDS
-(`runs/r05_clock_rebuild.rst`; run r04, `runs/r04_full_pass.rst`, was the
-first full pass). The full sign-off run on r05's final database ended SIGNOFF FAIL with 25
-checks passed (figures in `runs/signoff.csv`); it had read the pending list
-of run r04, and every item that failed now has its row in
-`signoff/pending`. The block is **not signed off**: the clock insertion
-delay misses its window and the skew its limit on the routed database, 24
-clock pins are over the clock slew limit at tt, hold misses by up to 0.07 ns
-on 12 scan links, 2,907 pins are over the slew limit at ss, one SRAM output
-over its capacitance limit and one clock net over an antenna rule, the
-placed cell count is far above the planned 38,000, and the items in
-`signoff/pending` are open. Every figure below names the run and commit
-behind it. Figures on SRAM paths rest on the typical-only SRAM views, so
-they are estimates.
+area). Runs r04 (`runs/r04_full_pass.rst`, the first full pass) and r05
+(`runs/r05_clock_rebuild.rst`, the clock trees of the flow's own) took the
+frozen design through the whole flow to GDS; runs r06 and r07 are the ECO
+on r05's final database, which sign-off reads from r06 on.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
 | Event time at most 800 core cycles | 480 cycles (`FIGURE event_cycles`) | bench workload, 35e2ad2 |
-| About 38,000 placed cells | not met: 85,849 synthesized cells; 153,534 placed at the clock-tree stage of r04, 102,167 without the 51,367 taps | r04, ddd985f |
+| About 38,000 placed cells | not met: 85,849 synthesized cells; 115,158 placed on the final database with taps and diodes (sign-off placement figure, r07, 77418a9); 153,534 at the clock-tree stage of r04, 102,167 without the 51,367 taps | r07, 77418a9; r04, ddd985f |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
 | Outline 3:2 at 46% utilization | 2957.34 x 1972.00 um die, 46.0% at the floorplan | r05, eaca042 |
-| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.21 to 5.43 ns on the routed database (1.54 to 1.94 at ff); 4.18 to 4.66 ns at the tree stage by placement estimate (r04: 6.45 to 7.36 routed) | clock report with sign-off's extraction, r05, eaca042 |
-| Skew within 0.6 ns | not met: 1.22 ns at ss on the routed database (0.40 at ff); 0.48 ns at the tree stage by placement estimate | same |
+| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.192 to 5.191 ns on the routed ECO database (1.537 to 1.872 at ff; r05: 4.21 to 5.43); 4.18 to 4.66 ns at the tree stage by placement estimate (r05) | clock report with sign-off's extraction, r07, 77418a9 |
+| Skew within 0.6 ns | not met: 0.999 ns at ss on the routed ECO database (0.336 at ff; r05: 1.22, r06: 1.34); 0.48 ns at the tree stage by placement estimate (r05) | same |
 | At least 60% of core flops behind the regional gates | 88.0% (13,407 of 15,240 core_clk registers) | same |
-| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | setup +0.40 ns at ss; hold misses by 0.020 ns at ss (1 endpoint) and 0.059 ns at ff (10), 0.069 ns at tt (12), all scan links into SCD pins (pending) | sign-off on 6_final, r05, eaca042 |
-| Setup and hold in shift mode | setup +6.42 ns at ss; hold: the same scan links as in func (pending); the crossings that missed by 3.53 ns in r04 meet hold, and scan_out output hold passes | same |
-| Slew, capacitance and fanout within limits | not met: 2,907 pins over 0.75 ns at ss (12 at tt), u_hist2/u_macro/dout1[29] at 27.8 fF against 27.56 (pending); fanout and port buffers pass | same |
-| Clock-pin slew at most 150 ps at tt | not met: 24 of 16,804 pins, worst 434 ps (sign-off's clocks check) | same |
-| Antenna | not met: one clock net at an SRAM clock pin (pending) | same |
-| Macros, placement, crossings, equivalence, RTL, grid, constraints, exceptions, SDC, routing, DRC, LVS | pass (DRC: sign-off notes that density was not checked) | same |
-| Power on the workload | 138.9 mW, an estimate: the SRAMs count only what their Liberty states, and the activity comes from a run without cell delays | same |
+| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | met: setup +0.446 ns at ss (TNS 0), +2.810 at tt, +3.762 at ff; hold +0.397 ns at ss, +0.213 at tt, +0.118 at ff | sign-off on the ECO 6_final, r07, 77418a9 |
+| Setup and hold in shift mode | setup +6.415 ns at ss; hold met at ss (+0.397) and tt (+0.028), not met at ff: -0.109 ns on 149 endpoints (9.495 ns in all), rx link buffer reads into u_ring_writer (pending) | same |
+| Slew, capacitance and fanout within limits | not met: 91 pins over 0.75 ns at ss (38 at tt, 24 at ff), 6 capacitance pins at ss, worst u_clock_reset/wire36933/X at 261.9 fF against 81.49, all on six clkbuf_1 repeaters of the ECO timing session (pending); fanout passes; the SRAM output dout1[29] of r05 and r06 is within its limit | same |
+| Clock-pin slew at most 150 ps at tt | pass (sign-off's clocks check; r05: 24 pins over) | same |
+| Antenna | pass | same |
+| Macros, placement, crossings, equivalence, RTL, grid, constraints, exceptions, SDC, routing, DRC, LVS | pass: no open or short, DRC 0 (sign-off notes that density was not checked), LVS clean (r06: four open trunk nets) | same |
+| Power on the workload | 139.4 mW, an estimate: the SRAMs count only what their Liberty states, and the activity comes from a run without cell delays | same |
 | Gate-level bench on the final netlist | pass (gatesim, 22 of 22) | same |
-| Static IR drop within 3% per rail | 0.32% on VDD and on VSS, fed only at the met5 strap ends | same |
-| Global and detailed routing | no overflow, no router marker | r05, eaca042 |
+| Static IR drop within 3% per rail | 0.32% (5.8 mV), fed only at the met5 strap ends | same |
+| Global and detailed routing | no overflow, no router marker (r05, eaca042); the ECO's incremental routes: no router marker, no overflow figure reported | r05, eaca042; r07, 77418a9 |
 | 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | signoff coverage, 0332022 |
 | Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | signoff mutants, 35e2ad2 |
 | Control outputs known after reset | pass | four-state check, 35e2ad2 |
-| Scan shift through all 8 chains | pass on the final database | r05, eaca042 |
-| Bus of exactly two ungated flops | pass on the final database | r05, eaca042 |
+| Scan shift through all 8 chains | pass on the final ECO database | r07, 77418a9 |
+| Bus of exactly two ungated flops | pass on the final ECO database | r07, 77418a9 |
 
 ## Tools
 
@@ -80,7 +81,9 @@ does not pass stand in `signoff/pending`.
     make flow-cts     # the clock trees, then flow/shift_hold.tcl (shift-mode
                       # clock balance and hold repair)
     make flow-final   # the whole flow: clock tree, routing, fill, GDS
-    make signoff      # flow-final, then the full sign-off run in both modes
+    make flow-eco     # the ECO on the routed database (flow/eco*.tcl); each
+                      # of its sessions runs only when its inputs changed
+    make signoff      # flow-eco, then the full sign-off run in both modes
                       # (build/signoff/full, figures recorded in
                       # runs/signoff.csv) and the project's own checks
     make own-checks   # the own checks alone, on the routed database
