@@ -133,7 +133,9 @@ feed points pass; the floorplan check passes (its chain trace now follows
 the repair's clkdlybuf and dlymetal cells; r06's failure was the trace
 stopping at them), and its pending row was still there; insertion 4.192 to
 5.191 ns at ss (1.537 to 1.872 at ff), skew 0.999 ns at ss (0.336 at ff):
-pending.
+pending. The own checks then read ss and ff only; run by hand on the same
+database and extraction, the clock report gives 2.311 to 2.858 ns at tt
+(skew 0.547 ns), and the own checks now take all three corners.
 
 Figures before and after
 ------------------------

@@ -62,7 +62,7 @@ def main():
                         help="the routed database after the ECO stage")
     parser.add_argument("--parasitics", default="build/signoff/full/parasitics",
                         help="folder of the sign-off run's extracted CORNER.spef files")
-    parser.add_argument("--corners", nargs="+", default=["ss_100C_1v60", "ff_n40C_1v95"])
+    parser.add_argument("--corners", nargs="+", default=["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"])
     parser.add_argument("--out", default="build/own")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
     parser.add_argument("--only", nargs="+", help="run only these checks")

@@ -44,8 +44,8 @@ on r05's final database, which sign-off reads from r06 on.
 | About 38,000 placed cells | not met: 85,849 synthesized cells; 115,158 placed on the final database with taps and diodes (sign-off placement figure, r07, 77418a9); 153,534 at the clock-tree stage of r04, 102,167 without the 51,367 taps | r07, 77418a9; r04, ddd985f |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
 | Outline 3:2 at 46% utilization | 2957.34 x 1972.00 um die, 46.0% at the floorplan | r05, eaca042 |
-| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.192 to 5.191 ns on the routed ECO database (1.537 to 1.872 at ff; r05: 4.21 to 5.43); 4.18 to 4.66 ns at the tree stage by placement estimate (r05) | clock report with sign-off's extraction, r07, 77418a9 |
-| Skew within 0.6 ns | not met: 0.999 ns at ss on the routed ECO database (0.336 at ff; r05: 1.22, r06: 1.34); 0.48 ns at the tree stage by placement estimate (r05) | same |
+| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.192 to 5.191 ns on the routed ECO database (2.311 to 2.858 at tt, 1.537 to 1.872 at ff; r05: 4.21 to 5.43); 4.18 to 4.66 ns at the tree stage by placement estimate (r05) | clock report with sign-off's extraction, r07, 77418a9 |
+| Skew within 0.6 ns | not met: 0.999 ns at ss on the routed ECO database (0.547 at tt, 0.336 at ff; r05: 1.22, r06: 1.34); 0.48 ns at the tree stage by placement estimate (r05) | same |
 | At least 60% of core flops behind the regional gates | 88.0% (13,407 of 15,240 core_clk registers) | same |
 | Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | met: setup +0.446 ns at ss (TNS 0), +2.810 at tt, +3.762 at ff; hold +0.397 ns at ss, +0.213 at tt, +0.118 at ff | sign-off on the ECO 6_final, r07, 77418a9 |
 | Setup and hold in shift mode | setup +6.415 ns at ss; hold met at ss (+0.397) and tt (+0.028), not met at ff: -0.109 ns on 149 endpoints (9.495 ns in all), rx link buffer reads into u_ring_writer (pending) | same |
