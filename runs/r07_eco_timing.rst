@@ -137,6 +137,12 @@ pending. The own checks then read ss and ff only; run by hand on the same
 database and extraction, the clock report gives 2.311 to 2.858 ns at tt
 (skew 0.547 ns), and the own checks now take all three corners.
 
+The same ``make signoff JOBS=14`` again, on the same database after the
+pending list had been rewritten to these figures: SIGNOFF OPEN, 27 checks
+passed, open: slack and electrical (every failing item under its pending
+row); own checks 7 of 9 passed, clock_insertion and clock_skew open as
+pending says (now at ss, tt and ff).
+
 Figures before and after
 ------------------------
 

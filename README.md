@@ -27,8 +27,11 @@ func timing at ss, tt and ff pass; slack failed on shift-mode hold at ff
 open (91 slew and 6 capacitance pins on six undersized repeaters of the
 timing session). The clock insertion (4.19 to 5.19 ns) and skew (1.00 ns)
 miss their targets. Each miss is in `signoff/pending` with its figure and
-cause; that run read the pending list of run r06, and the list was then
-rewritten to r07's figures. The block is **not signed off**. Every figure
+cause; that run read the pending list of run r06. With the list rewritten
+to r07's figures, a second full `make signoff JOBS=14` on the same
+database ended SIGNOFF OPEN (27 passed; open: slack, electrical, every
+failing item under its pending row), and the own checks ran 7 of 9 passing,
+the other two as pending says. The block is **not signed off**. Every figure
 below names the run and commit behind it. Figures on SRAM paths rest on
 the typical-only SRAM views, so they are estimates.
 
