@@ -15,8 +15,7 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit", *sys.argv])
 
 UTILIZATION = (0.45, 0.47)
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
+DIE = (2957.34, 1972.00)          # the outline fixed at RTL freeze, um
 MACRO_INSET = 40.0
 GCELL = 6.9
 TOP_EDGE_OFFSET = 0.8
@@ -115,9 +114,9 @@ def check_utilization(report, block):
 def check_outline(report, block):
     die = microns(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
-    ratio = width / height
-    report.check(abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                 "outline is 3:2, wider east to west", f"{width:.2f} x {height:.2f} um, {ratio:.4f}")
+    report.check(abs(die[0]) <= EPSILON and abs(die[1]) <= EPSILON and
+                 abs(width - DIE[0]) <= EPSILON and abs(height - DIE[1]) <= EPSILON,
+                 "outline is the fixed 2957.34 x 1972.00 um die", f"{width:.2f} x {height:.2f} um")
 
 
 def check_macros(report, block, settings):
