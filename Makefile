@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/onyx_clu.toml
 JOBS ?= 8
 
-.PHONY: all ci model-test cases bench mutants coverage fourstate early floorplan-check signoff \
+.PHONY: all ci ci-function ci-layout model-test cases bench mutants coverage fourstate early floorplan-check signoff \
         own-checks power-sources power-sources-check gds lef lib netlist spef sdc
 
 all: ci
@@ -43,7 +43,25 @@ floorplan-check:
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk
 
 # CONTINUOUS INTEGRATION
-ci: model-test mutants coverage fourstate flow-global-place early floorplan-check
+# The function checks and the flow to global placement share nothing, so
+# they run side by side: the flow on its 8 threads (flow/config.mk), the
+# bench, mutants and coverage on CI_JOBS. Each side stops at its first
+# failure; ci fails when either side does, after both have ended.
+CI_JOBS ?= 6
+CI_LOGS := build/ci
+
+ci:
+	mkdir -p $(CI_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory ci-function JOBS=$(CI_JOBS) > $(CI_LOGS)/function.log 2>&1 || status=1; \
+	wait $$layout || status=1; \
+	cat $(CI_LOGS)/function.log $(CI_LOGS)/layout.log; \
+	exit $$status
+
+ci-function: model-test mutants coverage fourstate
+
+ci-layout: flow-global-place early floorplan-check
 
 # FULL SIGN-OFF
 # The flow runs to the routed, filled database and GDS; sign-off then judges

@@ -428,9 +428,9 @@ standard-cell area plus macro area over core area, as the placer counts it.
 The eight macros cover 1,713,352 um2 (six 479.78 x 397.5, the five
 history SRAMs and ``u_outfifo``, and two 683.1 x 416.54, ``u_derand`` and
 ``u_rocopy``). The core area
-is ``(macro area + cell area) / 0.46``, with the cell area taken from the
-first synthesis with scan flops. The floorplan script computes the outline
-from that area, so the die is sqrt(1.5 A) wide and sqrt(A / 1.5) high.
+was sized as ``(macro area + cell area) / 0.46``, with the cell area taken
+from the synthesis of the frozen RTL with scan flops, and the outline was
+then fixed (RTL freeze and die area).
 
 - The macros stand in two rows, 40 um inside the north and south core edges.
   The north row holds ``u_hist0``, ``u_hist1``, ``u_hist2`` and ``u_derand``,
@@ -480,9 +480,13 @@ r04; ``build/flow/reports/.../synth_stat.txt`` and the database
   2,937.10 x 1,950.24 um (5,728,100 um2), so the die is 2,957.34 x 1,972.00
   um (5.832 mm2), and utilization at the floorplan is 46.0%.
 
-``flow/floorplan.py`` makes this computation from the synthesized netlist in
-every run, so these figures follow the netlist; ``scripts/check_floorplan.py``
-holds the result to 45 to 47% utilization and the 3:2 outline.
+This outline is fixed at RTL freeze and is the specification's die-area
+goal (at most 5,832,000 um2). ``flow/floorplan.py`` writes the 2,957.34 x
+1,972.00 um die in every run, whatever the netlist, and places the macro rows
+and pins inside it. ``scripts/check_floorplan.py`` holds the die to exactly
+that outline and the utilization at the floorplan to 45 to 47%, so a netlist
+whose area moves the utilization out of that band fails the check rather
+than moving the outline.
 
 Clock trunk
 -----------

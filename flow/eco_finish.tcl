@@ -1,13 +1,13 @@
 # ECO: ANTENNAS AND FILL
 # Run by flow.mk after flow/eco_timing.tcl, in a session of its own, on the routed
-# ECO database (6_0_eco_timing.odb of the eco variant). Rerouted nets can break
+# ECO database (the last timing round's, ONYX_FINISH_IN of the eco variant). Rerouted nets can break
 # antenna rules again, and the ECO removed the diodes of the clock nets
 # that it routed anew, so antennas are checked and repaired with a detailed
 # route after each repair, as the flow's own routing stage does; then fill
 # cells and supply connections. Writes 6_1_fill.odb, from which the flow's
 # final report and GDS steps make 6_final.odb and 6_final.gds.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_timing.odb 6_1_fill.sdc
+load_design $::env(ONYX_FINISH_IN).odb 6_1_fill.sdc
 source $::env(ONYX_FLOW)/padding.tcl
 set_thread_count $::env(NUM_CORES)
 # The ECO database has none; a routed database of the base flow has them.

@@ -1,40 +1,51 @@
 # ECO: HOLD, SLEW AND CAPACITANCE ON THE ROUTED ECO DATABASE
-# Run by flow.mk after flow/eco.tcl, in a session of its own, on its routed
-# database (6_0_eco.odb of the eco variant), at the slow, typical and fast
-# corners. flow/eco.tcl repairs hold and slew on placement estimates of
-# the nets that it routes anew; once routed, the correlation branch came
-# out later than estimated, and scan links from one branch to another
-# missed hold by up to 0.187 ns at sign-off, with 71 pins over the slew
-# limit (run r06). This stage repairs them against an extraction of the
-# routed wires and changes no clock net:
+# Run by flow.mk after flow/eco.tcl, in a session of its own, in rounds:
+# each round reads a routed database (ONYX_TIMING_IN of the eco variant)
+# and the extractions of it that flow/eco_extract.tcl wrote
+# (ONYX_TIMING_IN's name with _slow, _typ and _fast .spef), repairs it in
+# one mode (ONYX_TIMING_MODE, func or shift) and writes ONYX_TIMING_OUT.
+# flow/eco.tcl repairs hold and slew on placement estimates of the nets
+# that it routes anew; once routed, the correlation branch came out later
+# than estimated, and scan links from one branch to another missed hold by
+# up to 0.187 ns at sign-off, with 71 pins over the slew limit (run r06).
+# Each round repairs them against an extraction of the routed wires and
+# changes no clock net:
 #
-#   1. The extractions of the routed database that flow/eco_extract.tcl
-#      wrote, one per corner with the kit's OpenRCX rules of that corner
-#      (max for slow, nom for typical, min for fast). In run r06 the
-#      platform's single set of rules, read for all three corners, gave
-#      hold at ss 0.35 ns better than sign-off's extraction did.
+#   1. The mode's SDC at the slow, typical and fast corner, each with the
+#      extraction of that corner (the kit's OpenRCX rules, max for slow,
+#      nom for typical, min for fast).
 #   2. repair_design against the SDC's slew, capacitance and fanout
-#      limits, with margins, on the extraction.
-#   3. repair_timing for hold with ECO_HOLD_MARGIN at all three corners,
-#      on the same extraction. New cells have no wire yet, which counts as
-#      no delay: a hold repair on that view errs towards more delay.
+#      limits, with margins. A net that the repair adds or changes has no
+#      extraction, and counts as having no wire: in run r07 six clkbuf_1
+#      repeaters were sized so and then drove up to 1.2 mm of routed wire
+#      (262 fF against 81 fF). Such nets get an estimate of their wire
+#      capacitance from their pins' spread, and repair_design runs again,
+#      until no net is left without one.
+#   3. repair_timing for hold with ECO_HOLD_MARGIN at all three corners.
 #   4. Legalization of the new and resized cells alone, every other cell
 #      locked; the wires of each net whose pins changed or moved are
 #      removed, and global and detailed routing run incrementally.
 #
+# The first round repairs func mode on 6_0_eco.odb. The second repairs
+# shift mode on the first one's routed result, whose extraction then also
+# shows the first round's new nets with their wires: in run r07 shift-mode
+# hold at ff missed by 0.109 ns on 149 rx link reads, since the stage read
+# the func SDC alone. The two modes take a session each, because the port
+# budgets' helper of either SDC works in a session with one mode only.
 # Clock nets are left alone: repair_design and repair_timing take no clock
 # net, and the check after the edits stops the stage if one changed.
-# Writes 6_0_eco_timing.odb, which flow/eco_finish.tcl reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_0_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(ONYX_TIMING_IN).odb
 set ::clock_tree_built 1
-read_sdc $::env(ONYX_SDC_FILE)
+set sdc [dict get [dict create func $::env(ONYX_SDC_FILE) shift $::env(ONYX_SHIFT_SDC_FILE)] $::env(ONYX_TIMING_MODE)]
+read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ONYX_FLOW)/padding.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
+set scenes {slow typ fast}
 
 set ::block [ord::get_db_block]
 # The margin covers the antenna diodes and reroutes of flow/eco_finish.tcl
@@ -49,10 +60,10 @@ proc worst_slack {scene min_max} {
 
 proc report_figures {label} {
   set parts {}
-  foreach scene {slow typ fast} {
+  foreach scene $::scenes {
     lappend parts "$scene setup [worst_slack $scene max] hold [worst_slack $scene min]"
   }
-  utl::info FLW 991 "$label: [join $parts {, }] (ns)"
+  utl::info FLW 991 "$::env(ONYX_TIMING_MODE) mode, $label: [join $parts {, }] (ns)"
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
@@ -60,8 +71,8 @@ proc report_figures {label} {
 }
 
 # 1. EXTRACTIONS, ONE PER CORNER
-foreach scene {slow typ fast} {
-  read_spef -corner $scene $::env(RESULTS_DIR)/6_0_eco_$scene.spef
+foreach scene $scenes {
+  read_spef -corner $scene $::env(RESULTS_DIR)/$::env(ONYX_TIMING_IN)_$scene.spef
 }
 report_figures "before, on the extraction"
 
@@ -89,11 +100,71 @@ foreach net [$::block getNets] {
 global_route -start_incremental
 
 # 2. SLEW, CAPACITANCE AND FANOUT
-repair_design -slew_margin 10 -cap_margin 15
+# A net whose pins differ from the extracted database's gets a wire
+# capacitance from the half-perimeter of its pins at 0.2 pF/mm, the figure
+# of the repeaters' routed nets in run r07 (262 fF on about 1.2 mm).
+proc pin_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $names]
+}
+set extracted [dict create]
+foreach net [$::block getNets] {
+  dict set extracted [$net getName] [pin_names $net]
+}
+set estimated [dict create]
+
+proc estimate_wires {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set name [$net getName]
+    set pins [pin_names $net]
+    if {[dict exists $::extracted $name] && [dict get $::extracted $name] eq $pins} continue
+    if {[dict exists $::estimated $name] && [dict get $::estimated $name] eq $pins} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set_load [expr {2e-4 * $span}] [get_nets $name]
+    dict set ::estimated $name $pins
+    incr count
+  }
+  return $count
+}
+
+proc repair_electrical {} {
+  repair_design -slew_margin 10 -cap_margin 15
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set count [estimate_wires]
+    utl::info FLW 1001 "Pass $pass: $count changed nets given a wire estimate."
+    if {$count == 0} break
+    repair_design -slew_margin 10 -cap_margin 15
+  }
+}
+repair_electrical
 
 # 3. HOLD
+# The hold buffers' own nets are estimated and repaired in turn (a trial on
+# the clock-tree database: 9 violations before the hold repair, 22 after).
 repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN
-report_figures "after the repairs, on the extraction and unwired new nets"
+repair_electrical
+report_figures "after the repairs, on the extraction and wire estimates"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set changed_clocks 0
 dict for {name pins} $clocks_before {
@@ -175,14 +246,14 @@ proc clear_ndr_wires {} {
   utl::info FLW 998 "Wires of $count nets with a non-default rule removed for routing anew."
 }
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ONYX_TIMING_OUT).rpt
 clear_ndr_wires
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_timing_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ONYX_TIMING_OUT)_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -or_seed $::env(OR_SEED) \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 if {![design_is_routed]} {
   utl::error FLW 996 "The timing ECO left nets unrouted."
 }
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_timing.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ONYX_TIMING_OUT).odb

@@ -92,9 +92,10 @@ flow-final: flow-cts
 #     SDC's electrical limits, setup and hold on placement estimates) and
 #     routes it again: 6_0_eco.odb;
 #   flow/eco_extract.tcl extracts that routed database at each corner, and
-#     flow/eco_timing.tcl repairs slew, capacitance and hold on those
-#     extractions, leaving the clock nets alone, and routes again:
-#     6_0_eco_timing.odb;
+#     flow/eco_timing.tcl repairs slew, capacitance and hold in func mode
+#     on those extractions, leaving the clock nets alone, and routes again:
+#     6_0_eco_timing.odb; a second round does the same in shift mode on
+#     the extraction of that result: 6_0_eco_timing2.odb;
 #   flow/eco_finish.tcl repairs antennas and fills: 6_1_fill.odb; the
 #     flow's final report and GDS steps then make its 6_final.odb and
 #     6_final.gds, which sign-off reads.
@@ -108,13 +109,23 @@ TT_LIB_FILES := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 	$(abspath $(SRAM_LIBS))
 ORFS_ECO := $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES)
 ECO_CORNERS := CORNERS="slow typ fast" TYP_LIB_FILES="$(TT_LIB_FILES)"
-# One extraction of 6_0_eco.odb per corner (flow/eco_extract.tcl): $(1) is
-# the corner, $(2) the kit's OpenRCX rules for it.
+# One extraction of a routed ECO database per corner (flow/eco_extract.tcl):
+# $(1) is the database's name, $(2) the corner, $(3) the kit's OpenRCX
+# rules for it.
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
-eco_extract = ONYX_EXTRACT_ODB=$(ECO_RESULTS)/6_0_eco.odb \
-	ONYX_EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(2).calibre \
-	ONYX_EXTRACT_SPEF=$(ECO_RESULTS)/6_0_eco_$(1).spef \
-	openroad -no_init -no_splash -exit flow/eco_extract.tcl > $(ECO_LOGS)/6_0_eco_extract_$(1).log 2>&1
+eco_extract = ONYX_EXTRACT_ODB=$(ECO_RESULTS)/$(1).odb \
+	ONYX_EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(3).calibre \
+	ONYX_EXTRACT_SPEF=$(ECO_RESULTS)/$(1)_$(2).spef \
+	openroad -no_init -no_splash -exit flow/eco_extract.tcl > $(ECO_LOGS)/$(1)_extract_$(2).log 2>&1
+# One timing round: the three extractions of $(1) side by side, then
+# flow/eco_timing.tcl in mode $(3), which writes $(2).
+eco_timing_round = flow/stage.sh $(ECO_RESULTS)/$(2).md5 $(ECO_RESULTS)/$(2).odb \
+	  $(ECO_RESULTS)/$(1).odb flow/eco_extract.tcl flow/eco_timing.tcl constraints/shift.sdc $(ECO_COMMON) -- \
+	  '$(call eco_extract,$(1),slow,max) & slow=$$!; $(call eco_extract,$(1),typ,nom) & typ=$$!; \
+	   $(call eco_extract,$(1),fast,min) & fast=$$!; \
+	   wait $$slow && wait $$typ && wait $$fast && \
+	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=$(2) $(ECO_CORNERS) \
+	     ONYX_TIMING_IN=$(1) ONYX_TIMING_OUT=$(2) ONYX_TIMING_MODE=$(3)'
 flow-eco: flow-final
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	flow/stage.sh $(ECO_RESULTS)/6_0_eco.md5 $(ECO_RESULTS)/6_0_eco.odb \
@@ -124,16 +135,13 @@ flow-eco: flow-final
 	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_CORNERS) \
 	     ONYX_ECO_ODB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb \
 	     ONYX_ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef'
-	flow/stage.sh $(ECO_RESULTS)/6_0_eco_timing.md5 $(ECO_RESULTS)/6_0_eco_timing.odb \
-	  $(ECO_RESULTS)/6_0_eco.odb flow/eco_extract.tcl flow/eco_timing.tcl $(ECO_COMMON) -- \
-	  '$(call eco_extract,slow,max) & slow=$$!; $(call eco_extract,typ,nom) & typ=$$!; \
-	   $(call eco_extract,fast,min) & fast=$$!; \
-	   wait $$slow && wait $$typ && wait $$fast && \
-	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing $(ECO_CORNERS)'
+	$(call eco_timing_round,6_0_eco,6_0_eco_timing,func)
+	$(call eco_timing_round,6_0_eco_timing,6_0_eco_timing2,shift)
 	flow/stage.sh $(ECO_RESULTS)/6_final.md5 $(ECO_RESULTS)/6_final.gds \
-	  $(ECO_RESULTS)/6_0_eco_timing.odb $(ECO_RESULTS)/6_1_fill.sdc flow/eco_finish.tcl $(ECO_COMMON) -- \
+	  $(ECO_RESULTS)/6_0_eco_timing2.odb $(ECO_RESULTS)/6_1_fill.sdc flow/eco_finish.tcl $(ECO_COMMON) -- \
 	  'rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* && \
-	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish && \
+	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish \
+	     ONYX_FINISH_IN=6_0_eco_timing2 && \
 	   test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	   $(ORFS_ECO) do-6_report do-gds'
 
