@@ -72,6 +72,21 @@ proc walk {{net gated repeaters}} {{
   }}
 }}
 walk [get_nets [$root getName]] 0 0
+
+# REGIONAL GATE ENABLES
+foreach inst [$block getInsts] {{
+  if {{![string match *sdlclkp* [[$inst getMaster] getName]]}} continue
+  sta::redirect_string_begin
+  report_checks -path_delay max -to [get_pins [$inst getName]/GATE] -format full -digits 3
+  set text [sta::redirect_string_end]
+  set group none
+  set start none
+  set slack none
+  regexp {{Path Group: (\S+)}} $text -> group
+  regexp {{Startpoint: (\S+)}} $text -> start
+  regexp {{(-?[0-9.]+) +slack \((?:MET|VIOLATED)\)}} $text -> slack
+  puts "GATE [$inst getName] $group $slack $start"
+}}
 puts DONE
 """
 
@@ -135,6 +150,7 @@ def measure(corner, args, threads):
 
     sinks = []
     others = []
+    gates = []
     for line in lines:
         fields = line.split(maxsplit=5)
         if fields and fields[0] == "SINK":
@@ -143,9 +159,15 @@ def measure(corner, args, threads):
                           "arrival": float(arrival), "pin": pin})
         elif fields and fields[0] == "OTHER":
             others.append(fields[1])
+        elif fields and fields[0] == "GATE":
+            name, group, slack, start = line.split()[1:5]
+            gates.append({"gate": name, "group": group, "start": start,
+                          "slack": None if slack == "none" else float(slack)})
     if not sinks:
         raise Unreadable(f"no sink of core_clk found at {corner}")
-    return sinks, others
+    if not gates:
+        raise Unreadable(f"no regional gate found at {corner}")
+    return sinks, others, gates
 
 
 def main():
@@ -176,12 +198,12 @@ def main():
         sys.exit(2)
 
     print(f"{'Corner':<14} {'Sinks':>6} {'Min':>7} {'Max':>7} {'Mean':>7} {'Skew':>7}   (ns, late rising arrival)")
-    for corner, (sinks, _) in results.items():
+    for corner, (sinks, _, _) in results.items():
         arrivals = [sink["arrival"] for sink in sinks]
         print(f"{corner:<14} {len(arrivals):>6} {min(arrivals):>7.3f} {max(arrivals):>7.3f} "
               f"{statistics.mean(arrivals):>7.3f} {max(arrivals) - min(arrivals):>7.3f}")
 
-    sinks, others = results[LIMIT_CORNER]
+    sinks, others, gates = results[LIMIT_CORNER]
     registers = [sink for sink in sinks if sink["kind"] == "register"]
     gated = sum(sink["gated"] for sink in registers)
     share = gated / len(registers) if registers else 0.0
@@ -204,6 +226,16 @@ def main():
     skew = max(arrivals) - min(arrivals)
     report.check(skew <= args.skew, "clock_skew", f"skew at {LIMIT_CORNER} is at most {args.skew} ns", f"{skew:.3f} ns")
     report.check(share >= args.gated_share, "gated_share", f"at least {args.gated_share:.0%} of registers are gated", f"{share:.1%}")
+    # Every enable must meet setup as a path of core_clk, under no exception:
+    # an exception would move the path to another group or drop it.
+    for gate in gates:
+        print(f"Enable of {gate['gate']} at {LIMIT_CORNER}: slack "
+              f"{'none' if gate['slack'] is None else format(gate['slack'], '.3f')} ns, "
+              f"group {gate['group']}, from {gate['start']}")
+        timed = gate["slack"] is not None and gate["group"] == "core_clk"
+        report.check(timed and gate["slack"] >= 0, "gate_enable",
+                     f"{gate['gate']} enable meets setup at {LIMIT_CORNER} as a core_clk path",
+                     f"{'untimed' if gate['slack'] is None else format(gate['slack'], '.3f') + ' ns'}, group {gate['group']}")
     if args.spef is None:
         report.note("wires are estimated from placement, not extracted")
     report.note("the SRAMs have a typical view only, read at every corner")

@@ -30,7 +30,7 @@ def checks(args):
           f"{args.results}/scan_chains.json", "--out", f"{args.out}/scan_shift"]),
         ("fourstate", ["fourstate"],
          [PYTHON, "scripts/fourstate_sim.py", "--out", f"{args.out}/fourstate"]),
-        ("clock", ["clock_tree", "clock_insertion", "clock_skew", "gated_share"],
+        ("clock", ["clock_tree", "clock_insertion", "clock_skew", "gated_share", "gate_enable"],
          [PYTHON, "scripts/clock_report.py", "--odb", final, "--spef", spef,
           "--corners", *args.corners]),
         ("floorplan", ["floorplan"],
