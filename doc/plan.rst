@@ -323,8 +323,8 @@ back. The requirement is N <= 800. The window size is set, within 6 to 10, to
 the value that comes nearest 38,000 placed cells while the figure stays within
 800. At 80W cycles of fit, only W <= 9 can meet it.
 
-The first synthesis with the flow's settings (``SYNTH_ARGS = -noabc``, macros
-counted as cells) gave these counts before scan and placement:
+The first synthesis (``SYNTH_ARGS = -noabc``, macros counted as cells) gave
+these counts before scan and placement:
 
 ===== =========== ======================= ==================
 W     Cells       Cell area without SRAMs ``event_cycles``
@@ -336,11 +336,40 @@ W     Cells       Cell area without SRAMs ``event_cycles``
 ===== =========== ======================= ==================
 
 Every legal window is more than twice the planned 38,000 cells, so the
-smallest, W = 6, is the nearest, and the block is built at W = 6. The count is
-still far from the plan. Most of the excess comes from mapping without ABC's
-own adder structures, which the flow needs for speed: at W = 6 the stock ABC
-mapping gives 57,804 cells for the same area. We neither pad nor cut
-function to reach the planned count.
+smallest, W = 6, is the nearest, and the block is built at W = 6. We neither
+pad nor cut function to reach the planned count.
+
+**Cell count.** The estimate of about 38,000 placed cells does not hold for
+this function on sky130hd. The frozen RTL at W = 6 synthesizes to 77,637
+cells (0.755 mm2) with ABC's mapping and 85,849 (0.784 mm2) with
+``-noabc``, and places to 90,035 and 98,508 cells without taps (run r08 and
+its mapping trial, ``runs/r08_mapping.rst``). Both met setup at placement
+by the same margin (+1.87 and +1.77 ns at ss in core_clk by placement
+estimate), so the flow now uses ABC's mapping. The cells go as follows in
+the ABC netlist:
+
+===================== ====== ====== =========== ======== ==================
+Unit                  Cells  Flops  Arithmetic  Buffers  Other logic
+===================== ====== ====== =========== ======== ==================
+fit lanes (five)      28,602  6,245       2,415    3,514 16,428
+correlation           25,665  4,171         921    3,655 16,918
+clusterer             10,543  2,666         215    1,856  5,806
+receive buffers (5)    3,580  1,370           5      310  1,895
+configuration          3,563    590           0      400  2,573
+ring writer            2,590    592         378      289  1,331
+the rest               3,094  1,171          80      381  1,462
+===================== ====== ====== =========== ======== ==================
+
+Flops are 16,805. In the fit lanes they are mostly the partial sums of the
+Booth multipliers (2,400) and the sample rings (2,160), in the correlation
+unit the sample file (1,500) and the flattened window (1,224), and in the
+clusterer the amplitude store (2,384). The arithmetic column counts full
+and half adders, XOR and majority cells. The other logic was not broken
+down further; ABC maps selects to AND-OR cells, and the whole netlist has
+only 21 ``mux2`` cells.
+A realistic estimate for this function is therefore about 90,000
+placed cells before the clock tree and timing repairs, and 100,000 or more
+on the routed database with the tree, hold buffers and antenna diodes.
 
 Clocks, resets and modes
 ------------------------

@@ -38,7 +38,10 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = FIT_WINDOW $(FIT_WINDOW)
 export SDC_FILE = $(ONYX_ROOT)/constraints/func.sdc
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_ARGS = -noabc
+# ABC's own mapping, with the flow's ABC area script. In the mapping trial
+# of run r08 it gave 77,637 cells against 85,849 with -noabc, and slightly
+# more setup slack at placement (+1.87 against +1.77 ns).
+export SYNTH_ARGS =
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 

@@ -61,13 +61,23 @@ foreach inst [$block getInsts] {
 # SYNCHRONIZERS
 # Each first stage is followed in its chain by its own second stage, so that it
 # feeds nothing else and never ends a chain.
+# Placement's repairs can put a buffer between the two stages, so the
+# search passes through buffers and delay cells.
 set follower [dict create]
 foreach inst $flops {
   if {![string match sync_bit* [[$inst getModule] getName]]} continue
   if {![string match */stage1* [$inst getName]]} continue
-  foreach sink [[[$inst findITerm Q] getNet] getITerms] {
-    if {[[$sink getMTerm] getName] eq "D" && [dict exists $domain_of [$sink getInst]]} {
-      dict set follower $inst [$sink getInst]
+  set todo [list [[$inst findITerm Q] getNet]]
+  while {[llength $todo] && ![dict exists $follower $inst]} {
+    set todo [lassign $todo net]
+    foreach sink [$net getITerms] {
+      set cell [$sink getInst]
+      set pin [[$sink getMTerm] getName]
+      if {$pin eq "D" && [dict exists $domain_of $cell]} {
+        dict set follower $inst $cell
+      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)} [[$cell getMaster] getName]]} {
+        lappend todo [[$cell findITerm X] getNet]
+      }
     }
   }
   if {![dict exists $follower $inst]} {
