@@ -5,7 +5,11 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below has a
 failing case that was shown, the fix that went into the plan, and the test or
 run that now covers it. Rows 1 to 9 come from the first review of the plan,
-rows 10 to 14 from a second one. The status column says what the named test
+rows 10 to 14 from a second one, and rows 15 to 26 from a third, of the
+clock trunk's stage budget, which read only the specification and the plan
+and worked single-path cases in OpenSTA with the kit's Liberty at ss, tt and
+ff. Rows 15 to 26 are findings against a budget that was not yet built, so
+their fix and status say what is planned and what has run. The status column says what the named test
 or run showed on the design at W = 6, with the bench and mutation runs of
 ``signoff run --only lock,design,bench,mutants``.
 
@@ -143,3 +147,118 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        k + t, and position 3 in a record is the accepted crossing.
      - model self-test, every bench run against the model
      - passes
+   * - 15
+     - The budget's tree levels count pin loads only. With the wire of each
+       level's box (3,383, 1,370 and 324 um on the correlation tree, 0.95,
+       0.37 and 0.10 pF) the three levels take 2.55 ns at ss, not 0.97, and
+       the latest correlation sink lands at 4.6 to 5.1 ns (run r05 measured
+       4.66 ns at the tree stage).
+     - misses the insertion window
+     - Open. The tree levels must be sized with their wire: shorter leaf
+       spans or more, stronger levels, and a compact region for each gated
+       unit.
+     - clock report at the clock-tree stage on the placed database
+     - open: budget not met on paper
+   * - 16
+     - Top-level tree nets (correlation 0.95 pF, fit 1.23 pF) slew 0.98 and
+       1.26 ns at ss against 0.75 ns, and the leaf clock pins see 0.19 ns at
+       tt against 0.15 ns.
+     - breaks the slew limits
+     - Open, with row 15: no tree net may rely on the ECO, which adds no
+       repeater to tree nets.
+     - sign-off's clocks and electrical checks; ``report_check_types
+       -max_slew`` at the clock-tree stage
+     - open
+   * - 17
+     - One side buffer drives the correlation unit's seven SRAM clock pins
+       (port 1 of the five history SRAMs, port 0 of ``u_derand`` and
+       ``u_rocopy``) on about 5.6 mm of wire, 1.21 pF against the
+       clkbuf_16's 1.02 pF, 1.79 ns of slew and 2.45 ns to the pins at ss.
+       The budget's SRAM row took the nearest pin at 0.9 mm.
+     - misses the insertion window, breaks the slew limits
+     - Open. Each SRAM clock pin needs a driver of its own near the macro,
+       fed on a non-leaf net.
+     - clock report (SRAM sinks), sign-off's electrical check
+     - open
+   * - 18
+     - Single trunk wires of 2.2 to 2.5 mm reach 0.65 to 0.80 ns of slew at ss
+       with a clkinv_16 (1.0 ns with r05's 953 um on met1 and met2), and the
+       plan allows them no repeater.
+     - breaks the slew limits
+     - Open. Trunk wires longer than about 2 mm take a repeater counted in
+       the budget; the ECO's reroute to met3 and met4 (Closure on the routed
+       database) removes the met1 and met2 share.
+     - sign-off's clocks check on the routed database
+     - open
+   * - 19
+     - Delay cells scale from ss to ff by 0.36 to 0.39, loaded clock
+       inverters by 0.41 to 0.49 and wires not at all, so branches padded
+       with delay cells arrive 0.08 to 0.16 ns early at ff against the
+       trees, and scan links between branches need hold buffers.
+     - hold at ff
+     - The flow's hold repair and the ECO timing rounds repair hold at ff in
+       both modes; the budget must list ff insertion by branch.
+     - sign-off's slack check at ff, both modes
+     - open: next routed run
+   * - 20
+     - A clkbuf_1 padding cell driving a trunk clkinv_16 slews 0.75 to
+       0.79 ns at ss and adds 0.2 ns of duty-cycle distortion.
+     - breaks the slew limits
+     - No padding cell smaller than clkbuf_2 in front of a trunk inverter.
+     - sign-off's electrical check
+     - open
+   * - 21
+     - Duty-cycle distortion reaches the SRAMs, whose read data follows the
+       falling clock edge: 0.08 to 0.69 ns of fall-versus-rise insertion by
+       branch.
+     - eats the SRAM half cycle
+     - Report rise and fall insertion at every SRAM clock pin; SRAM paths
+       stay estimates on the typical-only views.
+     - sign-off's slack check (SRAM paths, estimates)
+     - open
+   * - 22
+     - In shift mode the rx and ro trees run on ``scan_clk`` with an
+       insertion far from the core tree's, so the receive-buffer and readout
+       crossings become timed same-clock paths that miss hold at ff.
+     - hold in shift mode
+     - The flow balances the domains under ``scan_clk`` after the tree
+       (``flow/shift_hold.tcl``) and repairs shift-mode hold there and in the
+       ECO's second timing round.
+     - sign-off's slack check, shift mode at ff
+     - open: next routed run
+   * - 23
+     - The bus taps carry 192 sinks each (384 bus flops), not 96, and stand
+       about 1.03 mm from the pin, not 0.75 mm.
+     - note
+     - Correct the bus rows of the budget.
+     - clock report by branch at the clock-tree stage
+     - open
+   * - 24
+     - The routed-drift estimate (0.12 ns) is not calibrated: from r05's tree
+       stage to r07's routed database the latest sink moved 0.53 ns and skew
+       grew from 0.48 to 1.00 ns, so a tree-stage skew of 0.4 ns does not
+       leave the routed skew under 0.6 ns.
+     - misses the skew limit
+     - Balance the branches again on the routed extraction as a stage of the
+       flow; record each branch's arrival at the tree stage and routed.
+     - clock report at the tree stage and on the routed database
+     - open
+   * - 25
+     - A tree of 20 sinks or fewer whose single top cell is the top inverter
+       has an odd number of inversions and clocks its sinks on the wrong
+       edge.
+     - breaks function
+     - Count inversions from the pin to every sink and gate clock pin; the
+       top cell of a one-level tree is a buffer.
+     - an inversion count on the clock-tree database (not written yet)
+     - open
+   * - 26
+     - The trigger-primitive bus budgets do not chain between towers: a
+       tower may put ``tp_out`` on its pin up to 6.9 ns after its clock
+       (12.5 ns less the 5.6 ns output budget), and the next tower's
+       ``tp_in`` budget allows 6.25 ns before any wire between them.
+     - risk at chip level
+     - The bus path between towers must be timed at chip level with both
+       towers' Liberty views, not closed on the budgets (integration notes).
+     - chip-level timing with the block's views
+     - open

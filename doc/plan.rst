@@ -647,11 +647,21 @@ content of its inputs or its command changed (``flow/stage.sh``). It mends
 what only the routed design shows, as run r05's sign-off found it:
 
 - Clock nets on met1 and met2. The platform's clock layer range (met3 to
-  met4) is set at the floorplan and is not in force at global route: the
-  guides of the correlation gate's trunk net ran 742 um on met1 and
-  1,040 um on met2, and the routed net 953 um on the two. The stage routes
-  every clock net longer than 200 um that runs over a tenth of its span on
-  met1 and met2 again with clock layers met3 to met4.
+  met4) is stored in the database at the floorplan, and the global router
+  reads it (3,724 clock nets found in run r08), yet two of its steps leave
+  clock nets low. A replay of run r08's global route on its clock-tree
+  database showed both. First, the global route honours the range on the
+  trunk nets (``clk_trunk_middle_net``: 41 um of met1 and met2 guides, pin
+  access only) but not on tree nets of the same kind, which drive only
+  buffers and carry the CLOCK type (``clk_leaf_tap_west_l2_11_net``:
+  1,283 um on met1 and met2, with segments of 269 and 152 um on met1);
+  setting the range again in that session changed nothing. Second, the
+  antenna repair's incremental reroute of a net that takes a diode ignores
+  the range: the trunk net went from 41 to 1,470 um on met1 and met2. Both
+  are the router's behaviour and no setting of the flow reaches them, so
+  the ECO keeps the reroute: it routes every clock net longer than 200 um
+  that runs over a tenth of its span on met1 and met2 again with clock
+  layers met3 to met4.
 - Antenna diodes on clock nets. The 30% margin pass at global route put up
   to 93 diodes on one SRAM clock net (the SRAMs' clock pins have a small
   gate area); the stage removes them from every clock net that it routes
@@ -677,7 +687,21 @@ nets whose routed wire is longer than estimated. The timing session
 (run r07 on) repairs both against an extraction of the routed wires, one
 per corner with the kit's OpenRCX rules of that corner (max, nom and min
 for ss, tt and ff) and the kit's contact resistances, which the tech LEF
-lacks; it changes no clock net. Two faults of the router shape the
+lacks; it changes no clock net. From run r08 on it runs in two rounds, each
+on the extraction of the database before it: func mode on ``6_0_eco.odb``,
+then shift mode on the first round's routed result
+(``6_0_eco_timing2.odb``). In run r07 the session read the func SDC alone,
+and shift-mode hold at ff missed by 0.109 ns on 149 rx link reads. The two
+modes take a session each, because the port-budget helper that both SDCs
+source works in a session with one mode only (a second mode defined with
+``define_scene -mode`` stopped its latency query). A net that a repair adds
+or reconnects has no extraction and would count as having no wire: in run
+r07 six clkbuf_1 repeaters sized that way drove up to 1.2 mm of routed wire
+(262 fF against 81 fF). Each such net now gets a wire capacitance of
+0.2 pF/mm of its pins' half-perimeter (``set_load``), and ``repair_design``
+runs again until no changed net is left without one, before and after the
+hold repair. The second round's extraction then shows the first round's
+new nets with their routed wires. Two faults of the router shape the
 sessions:
 
 - The detailed route after an antenna repair can break nets with a
