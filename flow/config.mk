@@ -46,6 +46,12 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 
 # FLOORPLAN
+# The stock floorplan step repairs setup on the unplaced netlist, where
+# every slack is a fanout estimate. On ABC's netlist that took 6 to 7
+# minutes to resize 13 cells (WNS -8.5 ns, all of it unbuffered fanout);
+# placement repairs the same paths with wires. The margin ends that repair
+# at once, in this step alone.
+do-2_1_floorplan: export SETUP_SLACK_MARGIN = -1000
 # floorplan.py writes the outline, macro rows and pin positions from the
 # synthesized netlist.
 -include $(WORK_HOME)/floorplan.mk
