@@ -80,9 +80,17 @@ clock_skew,      corner with extracted parasitics; insertion
 gated_share      3.0 to 3.8 ns and skew 0.6 ns at
                  ss_100C_1v60; share of registers behind the
                  three regional gates at least 60%
-floorplan        ``scripts/check_floorplan.py``: utilization    a database with a moved macro
-                 45 to 47% at the floorplan, 3:2 outline,
-                 macro rows, bus column, pins
+gate_enable      ``scripts/clock_report.py``: setup slack at    a copy of the func SDC with a 4 ns core_clk
+                 ss_100C_1v60 into each regional gate's enable  (-0.870 to -1.120 ns), and one with a false
+                 pin, timed as a core_clk path (an exception    path to the correlation gate's enable
+                 would move it to another group or drop it)     (untimed); both on r08's clock-tree database
+floorplan        ``scripts/check_floorplan.py``: utilization    a database with a moved macro; a copy of r08's
+                 45 to 47% at the floorplan, the fixed          placed database 2 um wider (outline fails)
+                 2957.34 x 1972.00 um outline, macro rows,
+                 bus column, pins
+scan_capture     ``scripts/scan_capture_sim.py``: one capture   a swapped chain order, a capture pulse on the
+                 per domain on the functional clocks, every     wrong domain (Scan capture, below)
+                 bit against the netlist's functional step
 bus_latency      ``scripts/bus_latency.py``: each of the 192    a copy with one stage-2 flop clocked from the
                  bus bits passes exactly two ungated core_clk   correlation gate
                  flops from ``tp_in`` to ``tp_out``
@@ -93,6 +101,94 @@ power_sources    the IR feed points in                          a copy with one 
 
 ``own_checks.py`` itself was seen failing on a pending file with a row for
 an item that passes.
+
+Scan capture
+~~~~~~~~~~~~
+
+``scripts/scan_capture_sim.py`` (``make scan-capture``, key
+``scan_capture``) plays the capture protocol of the design plan (*Clocks,
+resets and modes*) on the gate-level netlist of a database. It writes the
+netlist with OpenROAD and simulates it in Icarus with the same kit models and
+SRAM models as the shift test. In the same OpenROAD session a trace from each
+functional clock port gives every scan flop its domain and the clock gates on
+its path, and finds the three root muxes and both stages of every reset
+synchronizer.
+
+The testbench (``tb/scan_capture_tb.sv``) takes one pseudo-random load per
+domain (seed 1). For core_clk, rx_clk and ro_clk in turn it
+
+- shifts the load in through all 8 chains while the previous capture is
+  shifted out,
+- with every clock stopped low, lowers ``scan_en`` and then ``scan_mode``,
+  pulses the domain's clock once, and raises ``scan_mode`` and then
+  ``scan_en``,
+- compares every flop and every shifted-out bit with its expected value.
+
+The expected value comes from the netlist itself, read just before the
+pulse. A flop of the pulsed domain whose clock gates are open takes the value
+its functional inputs select (D, or D under DE for an enable flop), and every
+other flop keeps its load. The test fails when a flop does not hold its load
+bit in the order of the chain file, when a flop differs from its expected
+value after the pulse, when a shifted-out bit differs from the expected value
+of its flop, or when a root mux other than the pulsed domain's passes an edge
+(the pulsed one must pass exactly one). It also fails when no flop of a domain
+changes, because that capture would go unseen.
+
+The reset ports are held high throughout, and both stages of every reset
+synchronizer are loaded with 1. The ports reach only the first stages, so no
+domain is in reset while it captures. With a random load the second stage
+would hold its domain in reset in about half of the captures, and most flops
+would then capture their reset values. The synchronizer flops are captured
+and shifted out like any other flop.
+
+We ran the test on the clock-tree database of run r08 (``4_cts.odb``, after
+the shift hold repair) with that run's chain file. It passed in 16 min 26 s
+(8,404 shift cycles, one thread, while the machine also ran that run's
+detailed routing).
+
+========== ====== ======= ======= ======= ======
+Domain     Flops  Clocked Changed Unknown Errors
+========== ====== ======= ======= ======= ======
+core_clk   15,239 15,239  3,206   192     0
+rx_clk     1,327  1,327   178     0       0
+ro_clk     236    236     34      0       0
+========== ====== ======= ======= ======= ======
+
+Two seeded faults on the same database make the test fail (exit status 1).
+In the commands below ``RESULTS`` is run r08's base results folder.
+With chains 0 and 1 swapped in the chain file, every domain's load and unload
+fail::
+
+  python3 scripts/scan_capture_sim.py --odb $RESULTS/4_cts.odb --chains $RESULTS/scan_chains.json --break swap-chains
+  MISMATCH load domain core_clk u_correlation/flat[1][91]$_DFFE_PP_ chain 0 position 1 seen 1 expected 0
+  DOMAIN core_clk flops 15239 clocked 15239 changed 3205 unknown 192 load_errors 2044 capture_errors 0 unload_errors 2244 root_errors 0
+  FAIL  scan capture of 3 domains, 16802 flops, 3 clock gates, seed 1, 13:29
+
+With each capture pulse sent to the next domain's clock, the roots, the
+captures and the unloads fail::
+
+  python3 scripts/scan_capture_sim.py --odb $RESULTS/4_cts.odb --chains $RESULTS/scan_chains.json --break wrong-domain
+  MISMATCH root rx_clk took 1 edges in the core_clk capture
+  MISMATCH capture domain core_clk u_rx1/entry[1][13]$_DFFE_PP_ chain 0 position 8 seen 1 expected 0
+  DOMAIN core_clk flops 15239 clocked 15239 changed 3206 unknown 192 load_errors 0 capture_errors 3585 unload_errors 3585 root_errors 2
+  FAIL  scan capture of 3 domains, 16802 flops, 3 clock gates, seed 1, 13:40
+
+The test leaves out the following.
+
+- The 192 unknown bits are the correlation's ``dout_register`` (160 flops)
+  and the formatter's ``fifo_wdata`` (32 flops), which take SRAM outputs. The
+  kit's SRAM model drives its outputs unknown after every clock edge unless
+  the cycle reads a written word, so these flops capture unknown values. They
+  are compared as unknown and counted, which checks nothing about them.
+- The SRAMs are written during shift and capture but never read back, so no
+  path through an SRAM is tested.
+- Seed 1 loads all three regional gate enables with 1 in the core_clk load,
+  so a closed gate is never seen in a capture.
+- Gates switch in zero time and registers take a unit delay, so the test
+  checks the capture logic and the chain order, not capture timing.
+- Three loads are no fault coverage figure, and no ATPG patterns are made.
+- The routed and final databases were not simulated, since neither existed
+  when the test was written.
 
 Surviving mutants
 -----------------
@@ -118,10 +214,11 @@ formal proof, and they rest on the correlation schedule at W = 6.
 Not done
 --------
 
-- Scan capture is not simulated: no capture patterns are generated (design
-  review, row 11). The shift simulation checks the chains only, and
-  sign-off's gate-level run (``gatesim``) plays the bench on the final
-  netlist with ``scan_mode`` and ``scan_en`` low.
+- No capture patterns are generated and no fault coverage is measured
+  (design review, row 11). The capture test (Scan capture, below) plays the
+  protocol with one pseudo-random load per domain and checks every captured
+  bit against the netlist's own functional step, which checks the capture
+  logic and chain order but not test quality.
 - The four-state check (``make fourstate``) starts all three domains from
   unknown state and releases their resets together. Resets released at
   different times, and one domain reset alone, are covered only by the

@@ -13,6 +13,7 @@ at 80 MHz at ss_100C_1v60 with hold at ff_n40C_1v95.
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with the tests that cover them
 are in `doc/design_review.rst`.
+The integration notes for the chip are in `doc/integration.rst`.
 
 ## Status
 
