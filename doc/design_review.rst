@@ -120,8 +120,10 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - Capture on functional clocks, one domain at a time, with all clocks
        stopped low while the muxes switch (design plan, Scan).
      - functional-mode timing, which covers capture because capture runs on
-       the functional clocks; scan pattern simulation
-     - open: patterns not generated
+       the functional clocks; the scan capture test (own check
+       ``scan_capture``)
+     - capture test passes on run r08's final database; patterns with fault
+       coverage not generated
    * - 12
      - Clearing run lets coefficients change under events still in the fit or
        the queue, mixing two configurations in one event.

@@ -14,8 +14,8 @@ Each copy passes the bus on to the copy south of it. The function, the
 floorplan and the clock trunk are in the design plan, and the ports and
 registers in the interface notes (*Onyx-CLU interface*).
 
-The block is not signed off. Its latest full sign-off (run r07) ended
-SIGNOFF OPEN, with the items under `Open items`_ still failing. Figures that
+The block is not signed off. Its latest full sign-off (run r08) ended
+SIGNOFF FAIL, with the items under `Open items`_ still failing. Figures that
 rest on the typical-only SRAM models are marked as estimates.
 
 Placement in the chip
@@ -36,7 +36,7 @@ Pins
 ----
 
 ``flow/floorplan.py`` places the pins from the port names on the fixed
-outline. The positions below are those of the layout of runs r05 to r07, in
+outline. The positions below are those of the layout of runs r05 to r08, in
 um from the south-west die corner. The pin pitch on the west and east edges
 follows the met3 tracks, and the bus pins follow the tracks of their layer.
 
@@ -134,7 +134,7 @@ at every sink (flip-flop and SRAM clock pins) after the ``core_clk`` pin, from
 ``scripts/clock_report.py`` with sign-off's extraction at each corner. It
 reads the typical SRAM model at all three corners for the SRAM clock pins.
 
-.. list-table:: Core clock at its sinks, run r07
+.. list-table:: Core clock at its sinks, run r08
    :header-rows: 1
    :widths: 20 25 15 40
 
@@ -143,21 +143,23 @@ reads the typical SRAM model at all three corners for the SRAM clock pins.
      - Skew (ns)
      - Target
    * - ss_100C_1v60
-     - 4.192 to 5.191
-     - 0.999
+     - 4.081 to 4.988
+     - 0.907
      - 3.0 to 3.8 ns, skew 0.6 ns (not met)
    * - tt_025C_1v80
-     - 2.311 to 2.858
-     - 0.547
+     - 2.251 to 2.741
+     - 0.490
      -
    * - ff_n40C_1v95
-     - 1.537 to 1.872
-     - 0.336
+     - 1.493 to 1.823
+     - 0.330
      -
 
-No insertion figure was reported for ``rx_clk``, ``ro_clk`` or ``scan_clk`` in
-run r07. The Liberty views time each port from its clock pin at ss and ff, so
-the insertion of each clock lies inside their arcs.
+The Liberty views of run r08 give the insertion of each clock at ss (views
+without OCV derate, on the views' own max extraction): ``core_clk`` 3.835 to
+4.700 ns, ``rx_clk`` 2.016 to 2.136 ns, ``ro_clk`` 1.384 to 2.494 ns, and
+``core_clk`` 1.406 to 1.720 ns at ff. The table above is the clock report's,
+with sign-off's extraction and the 5% late derate, so it reads later.
 
 The chip's tree must treat each ``core_clk`` pin as a sink whose registers are
 clocked one insertion delay later. The port budgets below count from the mean
@@ -179,7 +181,7 @@ Trigger-primitive bus
 ``tp_out`` at a core edge equals ``tp_in`` as sampled two core edges
 earlier. Stage 1 sits under the north pins and stage 2 above the south pins,
 both on ungated branches of the core clock, with no reset. The output is
-undefined until two edges after ``tp_in`` is driven. Run r07's layout passes
+undefined until two edges after ``tp_in`` is driven. Run r08's layout passes
 the project's bus check (each bit passes exactly two ungated ``core_clk``
 flops).
 
@@ -302,7 +304,7 @@ strap ends with 5 mW for each SRAM macro. This is the specification's limit
 and stands in the locked limits of the block. The chip's drop up to the
 strap ends adds to it, so the chip's budget must leave this 3% to the block.
 
-.. list-table:: Static drop and power, run r07
+.. list-table:: Static drop and power, run r08
    :header-rows: 1
    :widths: 40 60
 
@@ -311,7 +313,7 @@ strap ends adds to it, so the chip's budget must leave this 3% to the block.
    * - Worst static drop, each rail
      - 0.32% (5.8 mV), against 3%
    * - Power on the bench workload
-     - 139.4 mW, an estimate (the SRAMs count only what their Liberty
+     - 140.4 mW, an estimate (the SRAMs count only what their Liberty
        states, and the activity comes from a run without cell delays)
 
 Resets
@@ -372,10 +374,10 @@ Scan
 The block has full scan with eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, stitched by placement. A lockup latch
 (sky130_fd_sc_hd__dlxtn_1) sits wherever a chain changes clock domain. The
-chains of the layout of runs r05 to r07 are those stitched in run r04 on the
+chains of the layout of runs r05 to r08 are those stitched in run r04 on the
 same placement:
 
-.. list-table:: Scan chains, stitched in run r04 (layout of runs r05 to r07)
+.. list-table:: Scan chains, stitched in run r04 (layout of runs r05 to r08)
    :header-rows: 1
    :widths: 10 15 15 60
 
@@ -404,7 +406,7 @@ In all, 16,802 flops. The longest chain holds 2,101 flops.
 
 **Shift.** ``scan_mode`` and ``scan_en`` are high and ``scan_clk`` runs at up
 to 25 MHz. All three root muxes then select ``scan_clk``, and ``scan_en``
-holds the three regional clock gates open through their test enable. Run r07's
+holds the three regional clock gates open through their test enable. Run r08's
 final netlist passes the shift simulation through all eight chains.
 
 **Capture.** Capture uses the functional clocks, one domain at a time:
@@ -478,12 +480,12 @@ all corners with twice the cell derate, and are estimates as well.
 Open items
 ----------
 
-These items of run r07's sign-off and own checks are open (``signoff/pending``
-and the run's record). The last sign-off on that database ended SIGNOFF OPEN
-with 27 checks passed and slack and electrical open, and the own checks with 7
-of 9 passed.
+These items of run r08's sign-off and own checks are open
+(``signoff/pending`` and the run's record). Its full sign-off ended SIGNOFF
+FAIL with 26 checks passed: electrical open, and two items of the clocks
+check failing that were not yet listed.
 
-.. list-table:: Open items, run r07
+.. list-table:: Open items, run r08
    :header-rows: 1
    :widths: 22 40 16 22
 
@@ -492,39 +494,39 @@ of 9 passed.
      - Target
      - Bearing on the chip
    * - Core clock insertion
-     - 4.192 to 5.191 ns at ss (2.311 to 2.858 at tt, 1.537 to 1.872 at
-       ff). The latest sink is ``u_correlation/flat[1][270]``, behind the
-       correlation gate.
+     - 4.081 to 4.988 ns at ss (2.251 to 2.741 at tt, 1.493 to 1.823 at
+       ff). The latest sink is ``u_correlation/dout_register[94]``, behind
+       the correlation gate.
      - 3.0 to 3.8 ns at ss
      - The chip's tree must match the measured figure (`Clocks`_).
    * - Core clock skew
-     - 0.999 ns at ss (0.547 at tt, 0.336 at ff)
+     - 0.907 ns at ss (0.490 at tt, 0.330 at ff)
      - 0.6 ns
-     - Taken into the Liberty arcs. Internal timing still meets func setup
-       and hold.
-   * - Shift-mode hold at ff
-     - -0.109 ns on 149 endpoints (9.495 ns in all), rx link buffer reads
-       from ``u_rx0`` and ``u_rx1`` into ``u_ring_writer``
-     - 0 ns
-     - Shift is not closed at ff_n40C_1v95.
+     - Taken into the Liberty arcs. Internal timing meets setup and hold in
+       both modes.
    * - Slew
-     - 91 pins over 0.75 ns at ss (38 at tt, 24 at ff), worst 4.78 ns,
-       nearly all on the output nets of six clkbuf_1 repeaters of the ECO
+     - 53 pins over 0.75 ns at ss (1 at tt, none at ff), worst
+       ``scan_out[1]`` at 1.130 ns
      - 0.75 ns
+     - ``scan_out[1]`` is a port: its slew at the pin is 1.13 ns at ss.
+       The rest is internal.
+   * - Clock-pin slew
+     - ``u_readout/done_pointer[3]`` at 295 ps at tt
+     - 150 ps
      - Internal.
-   * - Capacitance
-     - 6 pins, worst ``u_clock_reset/wire36933/X`` at 261.9 fF against
-       81.49 fF, the same six repeaters
-     - cell limits
-     - Internal.
+   * - Port-register skew, shift mode
+     - ``u_rx0/entry[0][34]`` 2.240 ns from the port registers' mean at ss
+     - 1.2 ns
+     - Shift timing at the scan ports is taken into the views' arcs only
+       in func mode; the tester's shift budget must allow for it.
    * - Cell count
-     - 115,158 placed cells with taps and diodes (85,849 synthesized)
+     - 115,463 placed cells with taps and diodes (85,849 synthesized)
      - about 38,000
      - None. The die is fixed.
 
 The other figures of the same sign-off, for reference:
 
-.. list-table:: Sign-off, run r07
+.. list-table:: Sign-off, run r08
    :header-rows: 1
    :widths: 30 23 23 24
 
@@ -533,26 +535,28 @@ The other figures of the same sign-off, for reference:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - func setup
-     - +0.446
-     - +2.810
-     - +3.762
-   * - func hold
-     - +0.397
-     - +0.213
      - +0.118
+     - +2.629
+     - +3.639
+   * - func hold
+     - +0.422
+     - +0.223
+     - +0.129
    * - shift setup
-     - +6.415
-     - +9.326
-     - +10.506
+     - +6.934
+     - +9.573
+     - +10.655
    * - shift hold
-     - +0.397
-     - +0.028
-     - -0.109
+     - +0.422
+     - +0.223
+     - +0.149
 
 In the same run routing has no open or short, DRC (run without the density
 check) and LVS are clean and the antenna check passes. Slacks on paths
-through an SRAM are estimates.
+through an SRAM are estimates; the worst func setup path at ss starts at
+``u_derand``'s read port.
 
-Scan capture has not been simulated and no capture patterns exist
-(*Onyx-CLU verification*, Not done). Capture is covered by func-mode timing
-only.
+The scan capture test (*Onyx-CLU verification*, Scan capture) passed on
+run r08's final database: one capture per domain, every captured bit equal
+to the netlist's own functional step, with 192 flops behind SRAM outputs
+capturing unknown values. No capture patterns with fault coverage exist.

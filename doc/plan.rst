@@ -433,6 +433,16 @@ never single-cycle pulses into a gated region, so a stopped region misses
 nothing. The synchronized core reset is ORed into every enable, so gated
 regions are clocked throughout reset.
 
+The enables are timed without any exception. The func SDC's exceptions are
+the clock-to-clock bounds between core_clk and the rx and ro clocks, the
+bounds from the reset and test input ports and the bound to the scan
+outputs; each enable runs from a core_clk register to a gate's enable pin,
+so none of them applies. The own check ``gate_enable`` reports the setup
+slack into each enable pin at ss with sign-off's extraction and fails
+unless the path is timed in the core_clk group (an exception would move it
+to another group or drop it). Run r08: +7.680 ns (cluster), +7.207 ns
+(correlation) and +7.572 ns (fit).
+
 **Configuration writes.** Pedestals, template, Gram coefficients, gain,
 threshold and accept latency are written only while the run bit is clear and
 no event is in flight (the idle status bit). A write to them at any other time

@@ -3,15 +3,17 @@ Onyx-CLU runs
 
 Each run below was made with the flow's make targets on 8 threads with
 ``OR_SEED = 42`` (r05: routing on 14 threads; r06 and r07: the ECO stage
-on 14 threads, on r05's final database). For r01 to r03, slacks are OpenROAD's estimates with ideal
+on 14 threads, on r05's final database; r08 rebuilt everything, routing
+and ECO on 14 threads; r08m is r08's synthesis trial with ABC's mapping,
+on 4 threads). For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
-reached. For r04 to r07 they are sign-off's, in func mode on its own
+reached. For r04 to r08 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
 Overflow is the global router's, DRC the detailed router's marker count;
-the ECO's incremental global routes (r06, r07) report no overflow figure
-(n/r). r06's zero markers hid four open trunk nets that sign-off found.
+the ECO's incremental global routes (r06 to r08) report no overflow figure
+(n/r; r08's base route: 0). r06's zero markers hid four open trunk nets that sign-off found.
 
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================
 Run   Commit  W     Stage reached      WNS (ns) TNS (ns) Hold     Overflow  DRC   Core area (mm2)  Record
@@ -23,4 +25,6 @@ r04   ddd985f 6     GDS                +0.43    0        +0.03    0         0   
 r05   eaca042 6     GDS                +0.40    0        -0.06    0         0     5.728            ``r05_clock_rebuild.rst``
 r06   6346c25 6     GDS (ECO)          +0.16    0        -0.13    n/r       0     5.728            ``r06_routed_eco.rst``
 r07   77418a9 6     GDS (ECO)          +0.45    0        +0.12    n/r       0     5.728            ``r07_eco_timing.rst``
+r08   0e134d4 6     GDS (ECO)          +0.12    0        +0.13    0 / n/r   0     5.728            ``r08_rebuild.rst``
+r08m  9c41745 6     detailed placement +1.87    0        +0.06    not run   n/a   5.728            ``r08_mapping.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

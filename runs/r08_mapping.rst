@@ -7,7 +7,8 @@ tested that. This trial synthesized the same frozen RTL at W = 6 with
 ``SYNTH_ARGS`` empty (ABC's mapping, with the flow's ``ABC_AREA = 1``
 script), in a build folder of its own beside run r08, and took it through
 placement on 4 threads (``make flow-place SYNTH_ARGS= NUM_CORES=4`` in a
-clone at commit 0e134d4, with the stitch fix below). Run r08 itself is the
+clone at commit 0e134d4 with the stitch fix below, which commit 9c41745
+holds together with the new setting). Run r08 itself is the
 ``-noabc`` side, at the same commit, on 8 threads.
 
 The first attempt stopped in the scan stitcher after global placement::
