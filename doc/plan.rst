@@ -530,116 +530,176 @@ than moving the outline.
 Clock trunk
 -----------
 
-The ``core_clk`` pin is at the middle of the east edge. After the test clock
-mux, a trunk of large clock buffers on met3 and met4 at double width and
-spacing runs west along the middle of the band, with four hubs:
+The ``core_clk`` pin stays at the middle of the east edge, and ``scan_clk``
+beside it. The three regional gates stand beside the root mux, so the mux
+drives their clock pins and one clkbuf_16, the root buffer of the ungated
+branches. Each gate drives a trunk inverter (clkinv_16) and its wire to its
+region, and the root buffer drives the trunk inverters of the ungated
+branches:
 
-- east hub, about 400 um from the pin: the fit and cluster gates, the
-  ungated register port, accept control and readout write side
-- bus branch: ungated, north and south along the bus column to both stages
-- middle hub, about 1,300 um from the pin: the correlation gate
-- west hub, about 2,300 um from the pin: the ungated ring writer, receive
-  buffer read sides and port 0 of the history SRAMs
+- three ungated taps (east, middle and west hubs, about 400, 1,300 and
+  2,500 um west of the east core edge), which take the ungated registers
+  nearest to them
+- two bus taps, for the north and south stages in the bus column
 
-The clock tree tool builds the leaf trees below the hubs. Ungated branches
-get a delay matched to a gate. We plan 3.4 ns of insertion at ss_100C_1v60
-at every sink (flip-flop and SRAM clock pin), within the 3.0 to 3.8 ns
-window, and skew within 0.4 ns against the 0.6 ns limit. About 85% of core
-flops sit behind the three gates, against the 60% required. Each enable
-launches at leaf latency (about 3.4 ns) and is captured at a gate whose clock
-pin is at about 2.0 ns, which leaves about 10 ns at ss with OCV and no
-timing exception.
+The register that drives each gate's enable stands beside its gate. A
+trunk wire over 2,500 um (the west tap's) takes a clkbuf_16 two thirds of
+the way.
+Trunk wires take the ``clock_trunk`` rule (met3 and met4 at double width
+and spacing).
 
-**As built in run r04.** ``flow/cts.tcl`` builds the trunk as planned
-(clkbuf_16 at each hub in series from the root mux, two bus branches, the
-three gates moved to their hubs, a clkbuf_16 after each gate, a tap buffer
-at each hub and one buffer for each SRAM clock pin), and the tree builder
-makes the leaf trees below the tap and gate buffers. ``flow/post_cts.tcl``
-then pads every branch with delay cells up to the latest branch's middle
-arrival and trims early leaves. Before that padding, the branches arrive as
-follows at ss_100C_1v60 (placement estimates on the r04 placement, from a
-scratch run of the same scripts that stops after the tree):
+Each trunk wire ends in one to three top cells of its tree. The trees are
+cut by recursive bisection, at most 20 sinks within 120 um to a leaf cell,
+at most 12 leaf cells within 500 um to a level-2 cell and at most 6 cells
+within 1,000 um above that. Every level above the leaves is a clkinv_16,
+and the leaves are clkbuf_16 or clkinv_8, whichever makes the number of
+inversions from the root even. Each SRAM clock pin, and each group of far
+sinks (registers more than 100 um outside the box of the middle 99% of
+their tree), takes a side branch instead: a side cell beside the first top
+cell, a clkbuf_16 beside it for the long wire, and a clkbuf_4 (SRAM) or
+clkbuf_16 (registers) at the far end.
 
-=================== ====== ============ =============== ==============
-Branch              Sinks  Input (ns)   Tree (ns)       Middle (ns)
-=================== ====== ============ =============== ==============
-correlation gate    4,171  2.76         3.70            6.19
-west hub tap          637  2.87         2.40            4.96
-fit gate            6,482  1.72         3.39            4.79
-middle hub tap        676  2.13         2.23            4.23
-cluster gate        2,754  1.72         2.60            4.14
-SRAM clock pins       1    1.72 - 2.87  0.37 - 1.40    2.53 - 4.16
-east hub tap          136  1.30         2.00            3.06
-bus branches          192  1.30         1.31 - 1.38     2.61 - 2.68
-=================== ====== ============ =============== ==============
+The latest branch takes no padding. Delay cells in front of each other
+trunk inverter and side branch bring its latest sink to 0.05 to 0.15 ns
+before the latest branch's, and delay cells in front of a leaf cell that
+ends more than 0.25 ns early trim it. Delay cells between the mux and the gates and
+root buffer would lift every sink together if the latest sink were more
+than 0.15 ns before the 3.5 ns target. About 88% of the core registers sit
+behind the three gates, against the 60% required.
 
-The input column is the arrival at the branch's first buffer: root mux
-0.73 ns, one hub buffer 0.45 to 0.57 ns, the repeater on the 900 um trunk
-segments about 0.38 ns, and a gate 0.4 to 0.6 ns. The correlation gate's
-tree alone takes 3.7 ns: its 4,171 sinks span 1.8 x 1.9 mm, because ten
-of them (``dout_register`` bits, which take the SRAMs' port-1 outputs) sit
-beside the north and south core edges while the rest fill the band, and
-every other
-branch is padded to it, so every sink arrives at 6.5 to 6.9 ns at ss (3.6
-to 4.0 ns at tt, 2.5 to 2.7 ns at ff), against the 3.0 to 3.8 ns window.
-Each clkbuf_16 stage costs 0.3 to 0.5 ns at ss, so the window allows about
-seven stages from the pin to a sink, gate and mux included; the built trees
-have nine to thirteen. The window is not met, and the sign-off list carries
-it (``clock_insertion``). The trunk with one root buffer for each hub in
-place of the series chain, and larger sink clusters, were tried on the r02
-placement and came out no better (5.85 to 6.54 ns, against 6.00 to 6.39 ns
-with the series trunk), because the correlation tree still set the target.
+**Runs r04 to r07.** Run r04 put a clkbuf_16 at each hub in series and let
+the tree builder make the leaf trees; run r05 gave each hub and gate a trunk
+wire of its own, put each gate in its region with a clkbuf_16 after it, built
+its own bisection trees (four levels below that buffer) and padded every
+branch to the latest branch's middle. By placement estimate at
+ss_100C_1v60, every core sink arrived at 6.50 to 6.91 ns in r04 and at 4.18
+to 4.66 ns in r05. Routed (run r07, sign-off's extraction), the sinks
+arrive at 4.19 to 5.19 ns with a skew of 1.00 ns.
 
-**As built from run r05 on.** The r04 tree spent its stages on distance:
-hub buffers in series, a gate at its hub driving a wire to its region, and
-the tree builder's trees, which put a buffer on every branch segment.
-``flow/cts.tcl`` now builds:
+Stage budget
+~~~~~~~~~~~~
 
-- a trunk wire of its own from the root mux to each hub (east, middle,
-  west) and to each gate, each driven by a clkbuf_16 beside the mux, so no
-  buffer stands at a hub; the correlation gate's 2.2 mm wire is driven by a
-  clkinv_8 and clkinv_16 pair, which gives the gate a sharper edge;
-- the gates at the median position of their registers, each followed by a
-  clkbuf_16 for its tree and a second one for its far sinks and SRAM pins;
-- the core trees by recursive bisection of the sinks, at most 16 sinks
-  within 100 um to a leaf cell and at most 8 cells within 1,500 um to a
-  cell above, with inverter levels (clkinv_8 at the two lower levels,
-  clkinv_16 above, a clkbuf_16 at the leaves when the level count is odd);
-- a branch of its own for each group of far sinks (sinks more than 100 um
-  outside the box of the middle 99%), such as the correlation unit's
-  ``dout_register`` bits by the core edges.
+The target is 3.5 ns for the latest sink at ss_100C_1v60 with skew within
+0.4 ns, so that every sink lies in 3.1 to 3.5 ns against the 3.0 to 3.8 ns
+window and the 0.6 ns limit. Arrivals here are late rising arrivals with
+the func SDC (buf_4 port driver, late derate 1.05), as the clock report
+reads them, on placement estimates with the platform's clock-layer RC
+(met3, 0.157 ohm and 0.215 fF per um).
 
-The tree builder now makes only the rx and ro trees. Before padding, on
-the r05 placement at ss_100C_1v60 (placement estimates, ``FLW-0944`` lines
-of the clock-tree log):
+We first set the budget up on single-path cases in OpenSTA (``sta``
+3.1.0), with the gates in their regions, each cell driving the next level
+on spokes from the middle of an assumed region, and the Steiner length of
+the region's loads for capacitance. Those cases put the latest
+(correlation) sink at 3.51 ns. On the r08 placement, trials of the clock
+scripts alone showed that a cell driving a whole region is about twice as
+slow as the cases gave (one top cell over the correlation region: 0.73 ns
+with a 0.6 ns edge, against 0.39 ns). With the gates in their regions, the
+correlation sinks came to 4.3 to 5.3 ns in those trials. Three changes
+took the stages back:
 
-=================== ====== ============ ===============
-Branch              Sinks  Input (ns)   Sinks (ns)
-=================== ====== ============ ===============
-correlation gate    4,155  2.02         4.17 - 4.50
-west hub tap          638  2.29         3.94 - 4.57
-fit gate            6,477  1.75         3.88 - 4.38
-cluster gate        2,751  1.77         3.49 - 3.71
-middle hub tap        675  1.40         2.95 - 3.58
-east hub tap          136  1.11         2.35 - 3.04
-bus branches          192  1.27 - 1.28  2.32 - 2.44
-far sinks          1 - 4    2.05 - 2.48  2.47 - 3.25
-SRAM clock pins       1    1.40 - 2.48  2.01 - 3.23
-=================== ====== ============ ===============
+- the gates at the root, which saves the trunk stage in front of each gate
+  and the buffer after it
+- a clkbuf_16 as the mux's only load besides the gates (0.40 ns for the
+  mux against 0.51 ns with a clkinv_16)
+- two or three top cells on each trunk wire, which takes one level out of
+  the large trees
 
-The west hub's 2.7 mm wire takes two repeaters (buf_16) from the
-long-wire repair, for slew. ``flow/post_cts.tcl``
-pads the branches as before, and every core sink then arrives at 4.18 to
-4.66 ns at ss by placement estimate (6.50 to 6.91 ns in run r04, whose
-placement r05 repeats): skew within the limit, insertion still above the
-window by up to 0.9 ns. The latest correlation sink's path on the r05
-clock-tree database shows where the time goes: root mux 0.73 ns, trunk pair
-0.63 ns, gate 0.75 ns (its clock edge arrives at 0.5 ns), its clkbuf_16
-0.48 ns, then four tree levels of 0.12 to 0.48 ns each and one delay cell
-of the leaf trim (0.66 ns). Moving the window
-further would take a shorter trunk (the gate regions lie up to 2.2 mm from
-the pin) or fewer tree levels than the 15,000 sinks allow at this cell
-strength.
+The latest path as built (clock-tree trial on the r08 placement, path
+report on its final database), each stage from the output of the cell
+before it:
+
+=============================================== ========= ========= =========
+Stage                                           ss (ns)   tt (ns)   ff (ns)
+=============================================== ========= ========= =========
+port and root mux (three gates, one clkbuf_16)  0.45      0.23      0.16
+correlation gate (sdlclkp_4)                    0.51      0.26      0.17
+trunk inverter (clkinv_16), 2.4 mm to two tops  0.56      0.29      0.19
+top cell (clkinv_16, 3 loads) and trunk wire    0.74      0.51      0.41
+level 3 (clkinv_16, 6 loads)                    0.56      0.32      0.23
+level 2 (clkinv_16, 12 loads)                   0.44      0.27      0.20
+leaf (clkbuf_16, 20 sinks)                      0.40      0.23      0.16
+sink                                            **3.66**  **2.12**  **1.51**
+=============================================== ========= ========= =========
+
+That is seven cells from the pin, against ten in run r05, whose latest
+sink had the mux at 0.73 ns, a trunk pair (0.63), the gate (0.75), a
+clkbuf_16 (0.48), four levels (1.41) and a leaf trim cell (0.66), 4.66 ns
+in all. The latest branch now carries no padding, and at 3.66 ns it is
+0.16 ns past the target, so no root delay is added.
+
+Every branch before and after padding, from the ``FLW-0944`` and
+``FLW-0947`` lines of the same trial (ss, ns):
+
+================== ====== ============= ============ ============
+Branch              Sinks Trunk (mm)    Unpadded     Padded
+================== ====== ============= ============ ============
+correlation gate    4,152 2.4           3.22 to 3.64 3.35 to 3.66
+fit gate            6,480 1.3           2.97 to 3.31 3.34 to 3.56
+cluster gate        2,751 1.3           2.54 to 2.77 3.35 to 3.64
+west tap              626 3.0, repeater 3.28 to 3.56 3.36 to 3.53
+middle tap            684 1.7           2.50 to 2.87 3.37 to 3.53
+east tap              139 0.9           2.17 to 2.92 3.34 to 3.55
+bus taps (each)       192 1.0           1.95 to 2.06 3.35 to 3.55
+side branches (26) 1 to 4 as their tree 2.37 to 3.55 3.36 to 3.55
+================== ====== ============= ============ ============
+
+The trunk column is the distance from the trunk inverter to its farthest
+top cell. After the timing repair and legalization that follow, the clock
+report on the trial's database gives every core sink at 3.343 to 3.658 ns
+at ss (skew 0.315 ns), 1.869 to 2.118 ns at tt (0.249 ns) and 1.271 to
+1.510 ns at ff (0.239 ns), with 891 delay cells in all. Each branch's
+spread is 0.16 to 0.31 ns at ss and 0.08 to 0.13 ns at ff. The largest
+clock-pin slew is 0.18 ns at ss and 0.12 ns at tt, and the largest slew on
+any clock net 0.71 ns at ss (the correlation trunk's far top cell). Every
+sink and gate clock pin sees an even number of inversions from the mux. At
+the SRAM clock pins the falling edge comes 0.16 ns early to 0.35 ns late
+against half a period after the rising one at ss, most on port 0 of the
+history SRAMs, which the half-cycle reads see.
+
+The routed wire will add to this. The single-path cases, with every wire
+1.2 times as long for detours and vias, move the latest sink by about
+0.12 ns and the branches against each other by 0.02 to 0.22 ns, most on
+the long single wires of the SRAM and far-sink branches. That leaves
+0.02 ns at the top of the window (3.66 + 0.12 ns against 3.8 ns) and about
+0.1 ns within the skew limit, so the routed database needs its own
+balancing, and the latest path needs more room (a fence for the
+correlation unit, below).
+
+**Regional gate enables.** The enable registers stand beside the gates at
+the root and launch at leaf latency, and the gates' clock pins see the edge
+at 0.45 ns at ss. Setup slack at the gates' enable pins is 7.91 to 8.10 ns
+at ss with the 5% OCV derate and no exception, and hold slack 1.21 to
+1.28 ns at ff (``FLW-0948`` lines of the trial).
+
+**Choices weighed.**
+
+- The gate drives one cell, its trunk inverter. The sdlclkp_4 output is
+  weak (0.33 pF maximum, 0.42 ns at ss into one clkbuf_16 and 1.2 ns into
+  four clkinv_16 over 400 um), so a gate cannot drive a tree level itself;
+  at the root its one stage replaces the trunk stage and the clkbuf_16 that
+  a gate in its region needs.
+- The root mux stays a mux2_4 (the clock mux wrapper is frozen RTL). Its
+  load is split: three gate clock pins and a clkbuf_16 (root buffer of the
+  ungated branches), 0.40 ns at ss against 0.73 ns with eight buffers in
+  run r05. A mux2_8 gains 0.04 ns into one load, and its falling edge is
+  slower (run r05), so it is not used.
+- Leaves take 20 sinks within 120 um, the SDC's fanout limit. Where the
+  leaves do not invert they are clkbuf_16: a clkbuf_8 reached 0.149 ns
+  clock-pin slew at tt against the 0.15 ns limit, and the clkbuf_16 gives
+  0.12 ns at most with no later sink.
+- A region or fence for each gated unit would shrink the correlation tree
+  (1.4 x 1.0 mm for 99% of its sinks, and 26 SRAM pins and far sinks
+  outside) and take out most side branches, which drift most once routed.
+  It needs a placement constraint and a new placement, so it is left for
+  the next placement run.
+- Pins in the middle of the block were tried on the r08 placement without
+  placing again: ``core_clk`` and the root mux in the gap between
+  ``u_hist2`` and ``u_derand`` on the north edge. The port wire down the
+  480 um gap and the mux took 0.68 ns after a 0.36 ns port arrival, and
+  every branch came out later (correlation 4.32 ns, fit 4.20 ns, against
+  4.16 and 3.66 ns with the pin on the east edge in the same trial). The
+  pins stay on the east edge, and ``scan_clk`` with them, since it matters
+  in shift mode only, where the shift-mode step balances the domains.
 
 Closure on the routed database
 ------------------------------

@@ -21,11 +21,21 @@ proc move_to {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# A buffer and its output net take different names (the net ends in _net),
+proc location {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc master {cell} {
+  return [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+}
+
+# A cell and its output net take different names (the net ends in _net),
 # since one Verilog module holds both in one name space.
-proc add_clock_buffer {name master x y input} {
+proc add_clock_cell {name cell x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block [master $cell] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -38,20 +48,11 @@ proc add_clock_buffer {name master x y input} {
   return $output
 }
 
-# A clkbuf_16 beside the driver of a net takes over all of its loads.
-proc buffer_loads {net name} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  set loads [$net getITerms]
-  set buffered [add_clock_buffer $name $master [expr {$x / double($dbu) + 10}] [expr {$y / double($dbu)}] $net]
-  foreach load $loads {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $buffered
-    }
+proc move_loads {pins net} {
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
   }
-  return $buffered
 }
 
 # SCAN INPUT BUFFERS
@@ -82,190 +83,127 @@ set core_root [clock_mux_output core_clk]
 set rx_root [clock_mux_output rx_clk]
 set ro_root [clock_mux_output ro_clk]
 
-set pin_box [[$block findBTerm core_clk] getBBox]
-set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
-set trunk_y [expr {[$pin_box yCenter] / double($dbu)}]
-set bus_x [expr {[[$block getCoreArea] xMax] / double($dbu) - 125.0}]
+set core [$block getCoreArea]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_middle [expr {[$core yCenter] / double($dbu)}]
+set row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
-# TRUNK
-# Hubs are given as distance west of the core_clk pin. Each hub takes its
-# own clkbuf_16 beside the root mux, which drives one wire to the hub's
-# gates, tap buffer and SRAM buffers: no buffer stands at a hub. In run r04
-# the hubs' buffers stood in series along the trunk, and the west hub's
-# loads began 2.9 ns after the pin at ss; the window leaves about seven
-# cell stages from the pin to a sink, and every stage on the trunk is one
-# less for the leaf trees. The mux drives eight cells beside it: the three
-# hub buffers, the two bus buffers and one for each gate (below).
-set hubs {east 400 middle 1300 west 2300}
-set trunk_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-lassign [[[$core_root getFirstOutput] getInst] getLocation] mux_x mux_y
-set mux_x [expr {$mux_x / double($dbu)}]
-set mux_y [expr {$mux_y / double($dbu)}]
-set step 0
-foreach {hub distance} $hubs {
-  set station($hub) [add_clock_buffer clk_trunk_$hub $trunk_cell [expr {$mux_x - 10}] \
-    [expr {$mux_y + 2.72 * $step}] $core_root]
-  incr step
+# ROOT AND TRUNK
+# The regional gates stand beside the root mux, and each drives its own
+# trunk inverter and wire to its region. The ungated branches take a root
+# clkbuf_16 beside the mux, which drives their trunk inverters. A gate in
+# its region (run r05) needed a trunk stage in front of it and drove its
+# tree through a clkbuf_16, two stages that the gate at the root saves. The
+# mux then drives three gate clock pins and a clkbuf_16, 0.4 ns at ss.
+set core_loads {}
+foreach pin [$core_root getITerms] {
+  if {[$pin isInputSignal]} {
+    lappend core_loads $pin
+  }
 }
-set trunk_nets [array get station]
+lassign [location [[$core_root getFirstOutput] getInst]] mux_x mux_y
+set root_net [add_clock_cell clk_core_root clkbuf_16 [expr {$mux_x - 10}] $mux_y $core_root]
+set trunk_count 0
 
-# BUS BRANCH
-set bus_north [add_clock_buffer clk_bus_north $trunk_cell [expr {$mux_x - 10}] [expr {$mux_y + 2.72 * $step}] $core_root]
-set bus_south [add_clock_buffer clk_bus_south $trunk_cell [expr {$mux_x - 10}] [expr {$mux_y - 2.72}] $core_root]
-lappend trunk_nets bus_north $bus_north bus_south $bus_south
+# Gates and trunk inverters stand in a column beside the root, alternately
+# above and below it.
+proc column_y {y row index} {
+  return [expr {$y + $row * (($index % 2) ? -($index + 1) / 2 : $index / 2 + 1)}]
+}
 
 # REGIONAL GATES
-# The gates are the kit's latch clock gates on the core root. Each takes a
-# trunk wire of its own and moves, with the register that drives its
-# enable, to the median position of its registers, so that the gate drives
-# only short wires: in a trial on the r05 placement the correlation gate at its hub
-# drove 0.29 pF and took 0.99 ns at ss. A clkbuf_16 follows each gate,
-# because an sdlclkp_4 takes over 1 ns at ss to drive its leaf tree.
-set gate_hubs {*corr_gate* middle *fit_gate* east *cluster_gate* east}
-set row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set gated_nets {}
-foreach load [$core_root getITerms] {
-  set gate [$load getInst]
+# The register that drives each gate's enable moves beside its gate.
+set gates {}
+foreach pin $core_loads {
+  set gate [$pin getInst]
   if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
-  set hub ""
-  foreach {pattern name} $gate_hubs {
-    if {[string match $pattern [$gate getName]]} {
-      set hub $name
+  if {![regexp {u_(\w+)_gate} [$gate getName] -> branch]} {
+    utl::error FLW 932 "Clock gate [$gate getName] has no region name."
+  }
+  set y [column_y $mux_y $row $trunk_count]
+  incr trunk_count
+  move_to $gate [expr {$mux_x - 15}] $y
+  foreach driver [[[$gate findITerm GATE] getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      move_to [$driver getInst] [expr {$mux_x - 45}] $y
     }
   }
-  if {$hub eq "" || ![regexp {u_(\w+)_gate} [$gate getName] -> region]} {
-    utl::error FLW 932 "Clock gate [$gate getName] has no hub."
-  }
-  set xs {}
-  set ys {}
-  foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$pin isInputSignal]} {
-      lassign [[$pin getInst] getLocation] x y
-      lappend xs [expr {$x / double($dbu)}]
-      lappend ys [expr {$y / double($dbu)}]
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
     }
   }
-  set middle [expr {[llength $xs] / 2}]
-  set x [lindex [lsort -real $xs] $middle]
-  set y [lindex [lsort -real $ys] $middle]
-
-  # A gate more than 1,800 um from the mux takes a clkinv_8 and a clkinv_16
-  # in place of the clkbuf_16: at ss and 0.5 pF a clkinv_16 switches in
-  # 0.5 ns with a 0.5 ns edge, a clkbuf_16 in 0.65 ns with a 0.7 ns edge,
-  # which the gate's own delay follows (the correlation gate's wire is about
-  # 2.2 mm long).
-  $load disconnect
-  set root_x [expr {$mux_x - 10}]
-  set root_y [expr {$mux_y + 2.72 * [incr step]}]
-  if {abs($x - $mux_x) + abs($y - $mux_y) > 1800} {
-    set first [add_clock_buffer clk_trunk_gate_${region}_pre \
-      [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8] $root_x $root_y $core_root]
-    set root [add_clock_buffer clk_trunk_gate_$region \
-      [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16] [expr {$root_x - 10}] $root_y $first]
-  } else {
-    set root [add_clock_buffer clk_trunk_gate_$region $trunk_cell $root_x $root_y $core_root]
-  }
-  $load connect $root
-  lappend trunk_nets gate_$region $root
-  move_to $gate $x $y
-
-  set enable [[$gate findITerm GATE] getNet]
-  foreach pin [$enable getITerms] {
-    if {[$pin isOutputSignal]} {
-      move_to [$pin getInst] [expr {$x - 10}] $y
-    }
-  }
-
-  set gclk [[$gate findITerm GCLK] getNet]
-  set gated [buffer_loads $gclk clk_gated_$region]
-  lappend gated_nets $gated
-  # The gate's far sinks and SRAM clock pins hang on a second buffer, so that
-  # the gate itself drives two inputs.
-  set feed([$gated getName]) [add_clock_buffer clk_side_$region $trunk_cell [expr {$x + 10}] \
-    [expr {$y + 2.72}] $gclk]
+  set tree_root($branch) [add_clock_cell clk_trunk_$branch clkinv_16 [expr {$mux_x - 30}] $y $gated]
+  move_loads $loads $tree_root($branch)
+  lappend gates $branch $gate
 }
-if {[llength $gated_nets] != 3} {
-  utl::error FLW 933 "Found [llength $gated_nets] regional gates, not 3."
+if {[llength $gates] != 6} {
+  utl::error FLW 933 "Found [expr {[llength $gates] / 2}] regional gates, not 3."
 }
 
 # UNGATED TAPS
-foreach {hub distance} $hubs {
-  set tap($hub) [add_clock_buffer clk_tap_$hub $trunk_cell \
-    [expr {$pin_x - $distance}] [expr {$trunk_y - 2 * $row}] $station($hub)]
+# Hubs are given as distance west of the east core edge. Bus registers take
+# the bus tap of their stage (north or south half), and every other ungated
+# sink the nearest hub.
+set hubs {east 400 middle 1300 west 2500}
+foreach hub [concat [dict keys $hubs] bus_north bus_south] {
+  set tree_root($hub) [add_clock_cell clk_trunk_$hub clkinv_16 [expr {$mux_x - 30}] \
+    [column_y $mux_y $row $trunk_count] $root_net]
+  incr trunk_count
 }
-set tap(bus_north) [add_clock_buffer clk_tap_bus_north $trunk_cell $bus_x [expr {$trunk_y + 600}] $bus_north]
-set tap(bus_south) [add_clock_buffer clk_tap_bus_south $trunk_cell $bus_x [expr {$trunk_y - 600}] $bus_south]
 
-# Bus registers take the branch on their side of the trunk. Every other
-# ungated sink takes the nearest hub.
-foreach load [$core_root getITerms] {
-  if {[$load isOutputSignal] || [string match clk_* [[$load getInst] getName]]} continue
-  lassign [$load getAvgXY] found x y
+foreach pin $core_loads {
+  if {[string match *dlclkp* [[[$pin getInst] getMaster] getName]]} continue
+  lassign [$pin getAvgXY] found x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
-  if {[string match u_tp_pipe/* [[$load getInst] getName]]} {
-    set side [expr {$y > $trunk_y ? "bus_north" : "bus_south"}]
+  if {[string match u_tp_pipe/* [[$pin getInst] getName]]} {
+    set side [expr {$y > $core_middle ? "bus_north" : "bus_south"}]
   } else {
     set side ""
     foreach {hub distance} $hubs {
-      set gap [expr {abs($pin_x - $distance - $x)}]
+      set gap [expr {abs($core_east - $distance - $x)}]
       if {$side eq "" || $gap < $nearest} {
         set side $hub
         set nearest $gap
       }
     }
   }
-  $load disconnect
-  $load connect $tap($side)
+  move_loads [list $pin] $tree_root($side)
 }
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin takes its own buffer beside the driver of its leaf root,
-# fed from the net given (the tap buffer's input, or the gate's side buffer),
-# so that the pin is not a leaf of a register tree. The branch is matched to
-# the registers once the trees are built.
-proc hang_macro_pins {net row input} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
-  set step 2
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    if {![$inst isBlock]} continue
-    set name clk_sram_[string map {u_ ""} [lindex [split [$inst getName] /] 0]]_[[$pin getMTerm] getName]
-    set branch [add_clock_buffer $name $master [expr {$x / double($dbu)}] \
-      [expr {$y / double($dbu) - $step * $row}] $input]
-    incr step 2
-    $pin disconnect
-    $pin connect $branch
-  }
-}
-
-# FAR SINKS
-# A leaf tree spans the box of all its sinks. A few registers far outside
-# the rest stretch that box, and every level of the tree with it: in run r04
-# ten correlation dout_register bits beside the SRAMs' port-1 edges made the
-# correlation gate's tree 1.8 x 1.9 mm and 3.7 ns deep at ss. A sink more
-# than 100 um outside the box that holds the middle 99% of its net's sinks
-# (in x and in y) leaves the net. The far sinks in one 400 um square take a
-# clkbuf_16 of their own beside the net's driver, fed like an SRAM clock pin,
-# at most 16 sinks to a buffer; post_cts.tcl balances each such branch like
-# the others.
-proc split_far_sinks {net row input} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# SIDE BRANCHES
+# A tree spans the box of all its sinks, so a few registers far outside the
+# rest stretch every level of it (run r04: ten correlation dout_register
+# bits by the core edges made that tree 1.8 x 1.9 mm). A sink more than
+# 100 um outside the box that holds the middle 99% of the tree's sinks
+# leaves it, and so does every SRAM clock pin. Each SRAM pin, and the far
+# sinks in each 400 um square (at most 16), take a side branch: a clkbuf_16
+# beside the tree's first top cell, which drives the long wire, and a cell
+# at the group's middle, a clkbuf_4 for an SRAM pin and a clkbuf_16 for
+# registers (a clkbuf_8 gave 0.18 ns clock-pin slew at tt over four far
+# sinks). A clkinv_8 on the trunk wire feeds the side branches of one tree
+# and puts back the trunk inverter's inversion.
+proc side_groups {net} {
   set sinks {}
+  set groups {}
   foreach pin [$net getITerms] {
-    if {![$pin isInputSignal] || [[$pin getInst] isBlock]} continue
-    lassign [[$pin getInst] getLocation] x y
-    lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {![$pin isInputSignal]} continue
+    lassign [$pin getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    if {[[$pin getInst] isBlock]} {
+      lappend groups [list clkbuf_4 [list [list $pin $x $y]]]
+    } else {
+      lappend sinks [list $pin $x $y]
+    }
   }
   set count [llength $sinks]
   if {$count < 200} {
-    return 0
+    return $groups
   }
   set trim [expr {int($count * 0.005)}]
   foreach axis {1 2} name {x y} {
@@ -273,68 +211,61 @@ proc split_far_sinks {net row input} {
     set low($name) [expr {[lindex $values $trim] - 100.0}]
     set high($name) [expr {[lindex $values end-$trim] + 100.0}]
   }
-  set groups [dict create]
+  set squares [dict create]
   foreach sink $sinks {
     lassign $sink pin x y
     if {$x < $low(x) || $x > $high(x) || $y < $low(y) || $y > $high(y)} {
-      dict lappend groups [expr {int($x / 400)}],[expr {int($y / 400)}] $pin
+      dict lappend squares [expr {int($x / 400)}],[expr {int($y / 400)}] $sink
     }
   }
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
-  set base clk_far_[string range [$driver getName] 4 end]
-  set made 0
+  dict for {square members} $squares {
+    for {set first 0} {$first < [llength $members]} {incr first 16} {
+      lappend groups [list clkbuf_16 [lrange $members $first [expr {$first + 15}]]]
+    }
+  }
+  return $groups
+}
+
+proc middle {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc build_side {branch groups feed x y row} {
+  set side [add_clock_cell clk_side_$branch clkinv_8 [expr {$x + 10}] [expr {$y + $row}] $feed]
+  set index 0
   set moved 0
-  dict for {square pins} $groups {
-    for {set first 0} {$first < [llength $pins]} {incr first 16} {
-      set branch [add_clock_buffer ${base}_$made $master [expr {$x / double($dbu)}] \
-        [expr {$y / double($dbu) + (2 + 2 * $made) * $row}] $input]
-      incr made
-      foreach pin [lrange $pins $first [expr {$first + 15}]] {
-        $pin disconnect
-        $pin connect $branch
-        incr moved
-      }
-    }
+  foreach group $groups {
+    lassign $group cell members
+    set long [add_clock_cell clk_side_${branch}_$index clkbuf_16 [expr {$x + 10}] \
+      [expr {$y + (2 + $index) * $row}] $side]
+    lassign [middle $members] end_x end_y
+    set end [add_clock_cell clk_end_${branch}_$index $cell $end_x $end_y $long]
+    move_loads [lmap member $members {lindex $member 0}] $end
+    incr moved [llength $members]
+    incr index
   }
-  if {$made} {
-    utl::info FLW 935 "[$net getName]: $moved of $count sinks far outside the rest take $made buffers of their own."
-  }
-  return $made
+  utl::info FLW 935 "$branch: $moved SRAM pins and far sinks take $index side branches."
 }
 
-# A tap's far sinks and SRAM pins hang on the tap buffer's input, a gate's
-# on its side buffer.
-foreach net [concat [lmap name [lsort [array names tap]] {set tap($name)}] $gated_nets] {
-  set name [$net getName]
-  if {![info exists feed($name)]} {
-    set feed($name) [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  }
-  split_far_sinks $net $row $feed($name)
-  hang_macro_pins $net $row $feed($name)
-}
-
-# RX AND RO ROOTS
-# The other two root muxes also take a clkbuf_16, because a mux2_4 drives
-# the wire to its tree too slowly.
-set rx_root [buffer_loads $rx_root clk_root_rx]
-set ro_root [buffer_loads $ro_root clk_root_ro]
-
-# LEAF TREES
-# Each tap and gate net gets its tree here, by recursive bisection of its
-# sinks, so that its depth follows the sink count and not the region's size:
-# the tree builder's trees took 2.2 to 3.7 ns at ss in run r04, nine to
-# thirteen cell stages from the pin in all, where the 3.0 to 3.8 ns window
-# leaves room for about seven. Level 1 puts a cell at the middle of every
-# group of at most 16 sinks within 100 um (half perimeter), which keeps the
-# clock-pin slew at tt under 150 ps; each level above puts one at the middle
-# of at most 8 cells of the level below within 1,500 um. The tree stops
-# when at most 2 cells are left, and those hang on the net, whose driver
-# moves to their middle. The levels are inverters, clkinv_8 at levels 1 and
-# 2 and clkinv_16 above: at ss a clkinv_16 drives 0.3 pF in 0.35 ns, a
-# clkbuf_16 in 0.6 ns, and a clkinv_8's input is half a clkinv_16's. With an
-# odd number of levels, level 1 is a clkbuf_16 instead, so that every sink
-# sees an even number of inversions.
+# TREES
+# Each tree is cut by recursive bisection of its sinks, so that its depth
+# follows the sink count and not the region's size: at most 20 sinks (the
+# SDC's fanout limit) within 120 um (half perimeter) to a leaf cell, at most
+# 12 leaf cells within 500 um to a level-2 cell, and at most 6 cells within
+# 1,000 um above that, until at most three top cells are left, which the
+# trunk wire drives. On the r08 placement one top cell at the trunk's end
+# driving the whole correlation region took 0.73 ns at ss with a 0.6 ns
+# edge, and two or three take one level less. Every level above the leaves
+# is a clkinv_16, and the leaves are clkbuf_16 or clkinv_8, whichever makes
+# the count of inversions from the root even with the trunk inverter's. A
+# clkbuf_8 leaf reached 0.149 ns clock-pin slew at tt, against the 0.15 ns
+# limit.
 proc spread {items} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -361,17 +292,25 @@ proc bisect {items size limit} {
     [bisect [lrange $sorted $cut end] $size $limit]]
 }
 
-proc middle {items} {
-  set x 0.0
-  set y 0.0
-  foreach item $items {
-    set x [expr {$x + [lindex $item 1]}]
-    set y [expr {$y + [lindex $item 2]}]
+# Cells from the top level down to level 2, then the leaf cell that makes
+# the count of inversions even.
+proc level_cells {count} {
+  set inversions 1
+  set cells {}
+  for {set level $count} {$level > 1} {incr level -1} {
+    lappend cells clkinv_16
+    incr inversions
   }
-  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+  if {$count == 1} {
+    lappend cells [expr {$inversions % 2 ? "clkinv_16" : "clkbuf_16"}]
+  } else {
+    lappend cells [expr {$inversions % 2 ? "clkinv_8" : "clkbuf_16"}]
+  }
+  return [lreverse $cells]
 }
 
-proc build_tree {net name} {
+# Returns the top cell's position.
+proc build_tree {net branch} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set items {}
@@ -381,68 +320,121 @@ proc build_tree {net name} {
     lappend items [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
-  # The levels are cut first and their cells made afterwards, once their
-  # number, and with it level 1's cell, is known.
   set levels {}
-  while {![llength $levels] || [llength $items] > 2} {
+  while 1 {
     if {![llength $levels]} {
-      lassign {16 100} size limit
+      set groups [bisect $items 20 120]
+    } elseif {[llength $items] <= 4} {
+      set groups [list $items]
+    } elseif {[llength $levels] == 1} {
+      set groups [bisect $items 12 500]
     } else {
-      lassign {8 1500} size limit
+      set groups [bisect $items 6 1000]
     }
-    set groups [bisect $items $size $limit]
     lappend levels $groups
+    if {[llength $groups] <= 3} break
     set items {}
     foreach group $groups {
       lappend items [list [llength $items] {*}[middle $group]]
     }
   }
+
   set count [llength $levels]
+  set cells [level_cells $count]
   set made 0
-  set items {}
   for {set level 1} {$level <= $count} {incr level} {
-    if {$level > 2} {
-      set cell clkinv_16
-    } elseif {$level == 2 || $count % 2 == 0} {
-      set cell clkinv_8
-    } else {
-      set cell clkbuf_16
-    }
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
-    set next {}
+    set cell [lindex $cells $level-1]
     set index 0
     foreach group [lindex $levels $level-1] {
       lassign [middle $group] x y
-      set output [add_clock_buffer ${name}_l${level}_$index $master $x $y $net]
+      if {$level == $count} {
+        set name clk_top_${branch}_$index
+      } else {
+        set name clk_leaf_${branch}_l${level}_$index
+      }
+      set output [add_clock_cell $name $cell $x $y $net]
       foreach item $group {
         if {$level == 1} {
           set pin [lindex $item 0]
         } else {
-          set pin [[$block findInst ${name}_l[expr {$level - 1}]_[lindex $item 0]] findITerm A]
+          set pin [[$block findInst clk_leaf_${branch}_l[expr {$level - 1}]_[lindex $item 0]] findITerm A]
         }
-        $pin disconnect
-        $pin connect $output
+        move_loads [list $pin] $output
       }
-      lappend next [list [[$block findInst ${name}_l${level}_$index] findITerm A] $x $y]
       incr index
       incr made
     }
-    set items $next
   }
-  lassign [middle $items] x y
-  move_to [[$net getFirstOutput] getInst] $x $y
   utl::info FLW 937 "[$net getName]: tree of $count levels, $made cells."
+  return [location [$block findInst clk_top_${branch}_0]]
 }
 
-set tree_roots [concat [lmap name [lsort [array names tap]] {set tap($name)}] $gated_nets]
-foreach net $tree_roots {
-  build_tree $net clk_leaf_[string range [[[$net getFirstOutput] getInst] getName] 4 end]
+foreach branch [lsort [array names tree_root]] {
+  set net $tree_root($branch)
+  set groups [side_groups $net]
+  foreach group $groups {
+    foreach member [lindex $group 1] {
+      [lindex $member 0] disconnect
+    }
+  }
+  lassign [build_tree $net $branch] x y
+  if {[llength $groups]} {
+    build_side $branch $groups $net $x $y $row
+  }
 }
+
+# LONG TRUNKS
+# A trunk wire over 2,500 um (the west hub's, 3.0 mm on the r08 placement)
+# slews past the 0.75 ns limit at ss from one clkinv_16, so it takes a
+# clkbuf_16 two thirds of the way to its farthest load. At the middle, the
+# repeater drove its half and the spread to the top cells with a 0.79 ns
+# edge.
+foreach branch [lsort [array names tree_root]] {
+  set driver [$block findInst clk_trunk_$branch]
+  set net [[$driver findITerm Y] getNet]
+  lassign [location $driver] x0 y0
+  set far 0
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lappend loads $pin
+    lassign [location [$pin getInst]] x y
+    if {abs($x - $x0) + abs($y - $y0) > $far} {
+      set far [expr {abs($x - $x0) + abs($y - $y0)}]
+      set end_x $x
+      set end_y $y
+    }
+  }
+  if {$far <= 2500} continue
+  set repeated [add_clock_cell clk_trunk_${branch}_repeater clkbuf_16 \
+    [expr {$x0 + ($end_x - $x0) * 2 / 3.0}] [expr {$y0 + ($end_y - $y0) * 2 / 3.0}] $net]
+  move_loads $loads $repeated
+  utl::info FLW 939 [format "clk_trunk_%s: %.0f um, repeater two thirds of the way." $branch $far]
+}
+
+# RX AND RO ROOTS
+# The other two root muxes take a clkbuf_16, because a mux2_4 drives the
+# wire to its tree too slowly.
+proc buffer_loads {net name} {
+  lassign [location [[$net getFirstOutput] getInst]] x y
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  set buffered [add_clock_cell $name clkbuf_16 [expr {$x + 10}] $y $net]
+  move_loads $loads $buffered
+  return $buffered
+}
+set rx_root [buffer_loads $rx_root clk_root_rx]
+set ro_root [buffer_loads $ro_root clk_root_ro]
 
 # The flow's CTS step runs repair_clock_inverters after this script, which
-# would clone every clock inverter next to each of its loads. The inverters
-# built here are dont_touch until post_cts.tcl.
-set_dont_touch [get_cells {clk_leaf_* clk_trunk_*}]
+# would clone every clock inverter next to each of its loads. The core tree
+# is dont_touch until post_cts.tcl.
+set core_cells {clk_core_root clk_trunk_* clk_top_* clk_leaf_* clk_side_* clk_end_*}
+set_dont_touch [get_cells $core_cells]
 
 # LEGALIZE AND HOLD
 # The tree builder moves a buffer that drives a listed net to the middle of
@@ -465,8 +457,14 @@ foreach name {met3 met4} {
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach {name net} $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(trunk_|side_\w+_\d+$)} [$inst getName]]} {
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        assign_ndr -ndr clock_trunk -net [[$pin getNet] getName]
+      }
+    }
+  }
 }
 
 # RX AND RO TREES

@@ -37,17 +37,6 @@ proc arrival_range {pins} {
   return [list $early $late]
 }
 
-# Steps are rough ss delays of each cell with a light load. The largest step
-# that fits the shortfall is taken, and none below half the smallest.
-proc delay_cell {shortfall} {
-  foreach {cell step} {clkdlybuf4s50_2 0.92 clkdlybuf4s25_2 0.52 clkdlybuf4s18_2 0.36 clkbuf_2 0.21} {
-    if {$step <= $shortfall + 0.05} {
-      return sky130_fd_sc_hd__$cell
-    }
-  }
-  return ""
-}
-
 proc insert_delay {cell pins} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set name clk_delay_[incr ::clock_delay_cells]
@@ -57,11 +46,57 @@ proc insert_delay {cell pins} {
     lappend options -net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
   }
   insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net {*}$options
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+}
+
+# Delay each cell adds at ss in front of a clkinv_16, with its input edge
+# from a delay cell. A lighter load makes it less. A clkbuf_1 would drive a
+# clkinv_16 with a 0.79 ns edge (run r08 trial), past the 0.75 ns limit.
+set ::delay_steps {clkdlybuf4s50_2 1.20 clkdlybuf4s25_2 0.80 clkbuf_2 0.42 clkbuf_4 0.34 clkbuf_16 0.25}
+
+proc delay_cell {room} {
+  foreach {cell step} $::delay_steps {
+    if {$step <= $room} {
+      return sky130_fd_sc_hd__$cell
+    }
+  }
+  return ""
+}
+
+# Each unit is a list of the pins to pad in front of, the sinks to bring
+# within 0.15 ns of the goal, the limit for them, and other sinks below the
+# same pins that the limit holds too. Arrivals taken between parasitic
+# estimates leave out the wires of the nets that a new cell changed, and
+# came out up to 0.2 ns early, and the new cells stand on top of each other
+# until they are legalized (run r08 trial: up to 0.18 ns later once
+# legalized). So each round takes one cell per unit and ends with a
+# legalization and an estimate.
+proc balance {units} {
+  foreach round {1 2 3 4} {
+    set added 0
+    dict for {key unit} $units {
+      lassign $unit pins sinks goal limit below
+      set late [lindex [arrival_range $sinks] 1]
+      if {$goal - $late <= 0.15} continue
+      set worst [lindex [arrival_range [concat $sinks $below]] 1]
+      set cell [delay_cell [expr {min($goal + 0.1 - $late, $limit - $worst)}]]
+      if {$cell ne ""} {
+        insert_delay $cell $pins
+        incr added
+      }
+    }
+    if {$added} {
+      detailed_placement
+    }
+    estimate_parasitics -placement
+    if {!$added} break
+  }
 }
 
 # RELEASE TRUNK CELLS
 # cts.tcl held its trees dont_touch through the flow's inverter repair.
-unset_dont_touch [get_cells {clk_leaf_* clk_trunk_*}]
+unset_dont_touch [get_cells {clk_core_root clk_trunk_* clk_top_* clk_leaf_* clk_side_* clk_end_*}]
 foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
@@ -120,61 +155,102 @@ read_sdc $::env(ONYX_SDC_FILE)
 estimate_parasitics -placement
 
 # LONG CLOCK WIRES
-# Each trunk wire runs from the root mux to its hub or gate, up to 2.7 mm
-# (the west hub's, with the SRAM clock buffers there); the tree builder's
-# trees and the SRAM branches run shorter. A repeater costs a stage, so only
-# wires over 2,500 um take them: in a trial on the r05 placement the west
-# hub's wire (2.7 mm) had 0.98 ns of slew at ss, and the next longest, the
-# correlation gate's (2.2 mm), 0.75 ns with a clkbuf_16, which cts.tcl
-# therefore replaces with a clkinv_16 there.
+# cts.tcl puts a repeater in every trunk wire over 2,500 um, so this finds
+# the few other clock wires that long. A repeater costs a stage.
 repair_clock_nets -max_wire_length 2500
 estimate_parasitics -placement
 
-# BRANCH BALANCE
-# Every branch below the trunk starts at a tap buffer, a gate driver or an
-# SRAM buffer. Delay cells go in front of that buffer until the middle of the
-# branch's arrivals at ss meets that of the latest branch. The tree builder
-# does not balance trees below separate nets against each other.
+# BRANCHES
+# A trunk branch is the tree below a trunk inverter, without its side
+# branches, and is padded in front of that inverter. A side branch is padded
+# in front of its long-wire buffer, after the trunks.
 set ::clock_delay_cells 0
-set branches {}
+set trunks {}
+set sides {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(tap|gated|sram|far)_} [$inst getName]]} {
-    set sinks [clock_sinks [get_nets -of_objects [get_pins [$inst getName]/X]]]
-    dict set branches [$inst getName] $sinks
+  set name [$inst getName]
+  if {[regexp {^clk_trunk_(\w+)$} $name -> branch] && ![string match *_repeater $name]} {
+    set sinks {}
+    foreach top [get_cells clk_top_${branch}_*] {
+      set output [get_pins -of_objects $top -filter "direction == output"]
+      lappend sinks {*}[clock_sinks [get_nets -of_objects $output]]
+    }
+    dict set trunks $name $sinks
+  } elseif {[regexp {^clk_side_\w+_\d+$} $name]} {
+    dict set sides $name [clock_sinks [get_nets -of_objects [get_pins $name/X]]]
   }
 }
+set branches [dict merge $trunks $sides]
 
-# Each branch's arrivals at its first buffer and at its sinks before any
-# padding, for the run record.
-dict for {name sinks} $branches {
-  lassign [arrival_range $sinks] early late
-  set input [get_property [get_pins $name/A] arrival_max_rise]
-  utl::info FLW 944 [format "branch %s: %d sinks, input %.3f ns, sinks %.3f to %.3f ns" \
-    $name [llength $sinks] $input $early $late]
+proc latest_sink {branches} {
+  set late -1e9
+  dict for {name sinks} $branches {
+    set late [expr {max($late, [lindex [arrival_range $sinks] 1])}]
+  }
+  return $late
 }
 
-foreach pass {1 2} {
-  set target 0
+# Each branch's arrivals at its first cell and at its sinks, before padding
+# (FLW-0944) and after (FLW-0947), for the run record.
+proc report_branches {branches id} {
   dict for {name sinks} $branches {
     lassign [arrival_range $sinks] early late
-    set target [expr {max($target, ($early + $late) / 2)}]
+    set input [get_property [get_pins $name/A] arrival_max_rise]
+    utl::info FLW $id [format "branch %s: %d sinks, input %.3f ns, sinks %.3f to %.3f ns" \
+      $name [llength $sinks] $input $early $late]
   }
-  dict for {name sinks} $branches {
-    lassign [arrival_range $sinks] early late
-    while {[set cell [delay_cell [expr {$target - ($early + $late) / 2}]]] ne ""} {
-      insert_delay $cell [get_pins $name/A]
-      lassign [arrival_range $sinks] early late
+}
+report_branches $branches 944
+
+# ROOT DELAY
+# The latest branch takes no padding. Delay cells in front of the gates and
+# the root buffer move every sink together until the latest one reaches the
+# target.
+set target 3.5
+set root_pins [get_pins clk_core_root/A]
+foreach inst [$block getInsts] {
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    lappend root_pins [get_pins [$inst getName]/CLK]
+  }
+}
+balance [dict create root [list $root_pins [concat {*}[dict values $branches]] $target \
+  [expr {$target + 0.05}] {}]]
+set reference [latest_sink $branches]
+utl::info FLW 946 [format "latest core sink at %.3f ns at ss after the root delay (target %.1f ns)" \
+  $reference $target]
+
+# BRANCH BALANCE
+# Each other branch is padded until its latest sink is within 0.15 ns of
+# the latest branch's, and no later than 0.05 ns before it, which leaves
+# room for the repair and legalization that follow. Trunks go first, since their side
+# branches hang below them.
+set units [dict create]
+dict for {name sinks} $trunks {
+  regexp {^clk_trunk_(\w+)$} $name -> branch
+  set below {}
+  dict for {side side_sinks} $sides {
+    if {[string match clk_side_${branch}_* $side]} {
+      lappend below {*}$side_sinks
     }
   }
-  estimate_parasitics -placement
+  dict set units $name [list [get_pins $name/A] $sinks $reference [expr {$reference - 0.05}] $below]
 }
+balance $units
+
+set units [dict create]
+dict for {name sinks} $sides {
+  dict set units $name [list [get_pins $name/A] $sinks $reference [expr {$reference - 0.05}] {}]
+}
+balance $units
 
 # LEAF TRIM
-# Within one tree the leaves still spread by about 0.5 ns at ss. A leaf net
-# that ends more than 0.3 ns before the latest sink takes a delay cell in
-# front of its driver, which moves the whole leaf without changing its load.
-# Registers that hang on an inner net of the tree take one in front of
-# themselves. A tighter window costs a delay cell for most leaves.
+# Within one tree the leaves still spread. A leaf net that ends more than
+# 0.25 ns before the latest sink takes delay cells in front of its driver,
+# which move the whole leaf, to 0.05 to 0.3 ns before the latest sink.
+# Registers that hang on an inner net of the tree take them in front of
+# themselves. A delay cell in front of a clkinv_8 leaf takes a tenth of its
+# input load off the level above, which then drives the other leaves
+# earlier, so the leaves are taken again after the first pass.
 foreach pass {1 2} {
   set leaves [dict create]
   dict for {name sinks} $branches {
@@ -182,7 +258,7 @@ foreach pass {1 2} {
       dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
-  lassign [arrival_range [concat {*}[dict values $branches]]] early latest
+  set units [dict create]
   dict for {net pins} $leaves {
     set inner 0
     foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
@@ -193,27 +269,31 @@ foreach pass {1 2} {
     if {$inner} {
       set early_pins {}
       foreach pin $pins {
-        if {[get_property $pin arrival_max_rise] < $latest - 0.3} {
+        if {[get_property $pin arrival_max_rise] < $reference - 0.25} {
           lappend early_pins $pin
         }
       }
       set pins $early_pins
     }
-    if {![llength $pins]} continue
-    lassign [arrival_range $pins] early late
-    if {$late > $latest - 0.3} continue
-    set cell [delay_cell [expr {$latest - 0.15 - $late}]]
-    if {$cell eq ""} continue
+    if {![llength $pins] || [lindex [arrival_range $pins] 1] > $reference - 0.25} continue
     if {$inner} {
-      insert_delay $cell $pins
+      dict set units $net [list $pins $pins [expr {$reference - 0.15}] [expr {$reference - 0.05}] {}]
     } else {
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-      insert_delay $cell [get_pins -of_objects $driver -filter "direction == input"]
+      dict set units $net [list [get_pins -of_objects $driver -filter "direction == input"] $pins \
+        [expr {$reference - 0.15}] [expr {$reference - 0.05}] {}]
     }
   }
-  estimate_parasitics -placement
+  balance $units
 }
-utl::info FLW 941 "$::clock_delay_cells delay cells balance [dict size $branches] clock branches."
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match clk_delay_* [$inst getName]]} {
+    incr kept
+  }
+}
+utl::info FLW 941 "$kept delay cells balance [dict size $branches] clock branches."
+report_branches $branches 947
 lassign [arrival_range [concat {*}[dict values $branches]]] early late
 utl::info FLW 945 [format "core sinks after balancing: %.3f to %.3f ns at ss (placement estimate)" $early $late]
 
@@ -243,4 +323,15 @@ foreach scene {slow fast} {
     }
   }
   utl::info FLW 942 [format "%s corner: worst setup %.3f ns, worst hold %.3f ns" $scene $worst(max) $worst(min)]
+}
+
+# The enables launch at leaf latency and are captured at the gates' clock
+# pins, with no exception.
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+  set pin [get_pins [$inst getName]/GATE]
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes fast] 0] slack]
+  utl::info FLW 948 [format "%s enable: setup %.3f ns at ss, hold %.3f ns at ff, clock pin at %.3f ns" \
+    [$inst getName] $setup $hold [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
 }

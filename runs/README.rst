@@ -5,7 +5,8 @@ Each run below was made with the flow's make targets on 8 threads with
 ``OR_SEED = 42`` (r05: routing on 14 threads; r06 and r07: the ECO stage
 on 14 threads, on r05's final database; r08 rebuilt everything, routing
 and ECO on 14 threads; r08m is r08's synthesis trial with ABC's mapping,
-on 4 threads). For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
+on 4 threads; r08c the new clock scripts on r08's placement, on 4 threads).
+For r01 to r03, r08m and r08c, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached. For r04 to r08 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
@@ -27,4 +28,5 @@ r06   6346c25 6     GDS (ECO)          +0.16    0        -0.13    n/r       0   
 r07   77418a9 6     GDS (ECO)          +0.45    0        +0.12    n/r       0     5.728            ``r07_eco_timing.rst``
 r08   0e134d4 6     GDS (ECO)          +0.12    0        +0.13    0 / n/r   0     5.728            ``r08_rebuild.rst``
 r08m  9c41745 6     detailed placement +1.87    0        +0.06    not run   n/a   5.728            ``r08_mapping.rst``
+r08c  this    6     clock tree         +1.41    0        +0.10    not run   n/a   5.728            ``r08c_clock_trial.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

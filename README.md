@@ -37,9 +37,13 @@ The RTL is frozen at commit 35e2ad2 (`doc/plan.rst`, RTL freeze and die
 area), and the outline is fixed with it. The flow now synthesizes with
 ABC's mapping (commit 9c41745, `runs/r08_mapping.rst`), which no routed
 run has used yet; run r08 is routed with the earlier `-noabc` netlist. A
-new clock distribution has a stage budget in the plan (Clock trunk) that a
-third review (design review, rows 15 to 25) found too optimistic; it is not
-built.
+new core clock distribution (design plan, Clock trunk: the gates beside the
+root mux, one trunk wire per branch, seven cells from the pin to the latest
+sink) is in the flow's clock scripts. On run r08's placement it gives every
+core sink 3.343 to 3.658 ns at ss with 0.315 ns of skew at the clock-tree
+stage, by placement estimate (`runs/r08c_clock_trial.rst`); it has not been
+routed. Its first stage budget, which a third review found too optimistic
+(design review, rows 15 to 25), was rewritten from the placed figures.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
