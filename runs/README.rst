@@ -28,5 +28,5 @@ r06   6346c25 6     GDS (ECO)          +0.16    0        -0.13    n/r       0   
 r07   77418a9 6     GDS (ECO)          +0.45    0        +0.12    n/r       0     5.728            ``r07_eco_timing.rst``
 r08   0e134d4 6     GDS (ECO)          +0.12    0        +0.13    0 / n/r   0     5.728            ``r08_rebuild.rst``
 r08m  9c41745 6     detailed placement +1.87    0        +0.06    not run   n/a   5.728            ``r08_mapping.rst``
-r08c  this    6     clock tree         +1.41    0        +0.10    not run   n/a   5.728            ``r08c_clock_trial.rst``
+r08c  330e552 6     clock tree         +1.41    0        +0.10    not run   n/a   5.728            ``r08c_clock_trial.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================
