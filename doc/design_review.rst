@@ -160,7 +160,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        spans or more, stronger levels, and a compact region for each gated
        unit.
      - clock report at the clock-tree stage on the placed database
-     - open: budget not met on paper
+     - trial r08c (tree stage, placement estimate): 3.343 to 3.658 ns at
+       ss with the levels sized with their wire; not routed
    * - 16
      - Top-level tree nets (correlation 0.95 pF, fit 1.23 pF) slew 0.98 and
        1.26 ns at ss against 0.75 ns, and the leaf clock pins see 0.19 ns at
@@ -178,10 +179,11 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        clkbuf_16's 1.02 pF, 1.79 ns of slew and 2.45 ns to the pins at ss.
        The budget's SRAM row took the nearest pin at 0.9 mm.
      - misses the insertion window, breaks the slew limits
-     - Open. Each SRAM clock pin needs a driver of its own near the macro,
-       fed on a non-leaf net.
+     - Each SRAM clock pin and each far-sink group takes a side branch of
+       its own with an end cell near it (``flow/cts.tcl``).
      - clock report (SRAM sinks), sign-off's electrical check
-     - open
+     - trial r08c: SRAM and far-sink branches at 3.35 to 3.55 ns at ss; not
+       routed
    * - 18
      - Single trunk wires of 2.2 to 2.5 mm reach 0.65 to 0.80 ns of slew at ss
        with a clkinv_16 (1.0 ns with r05's 953 um on met1 and met2), and the
@@ -206,9 +208,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - A clkbuf_1 padding cell driving a trunk clkinv_16 slews 0.75 to
        0.79 ns at ss and adds 0.2 ns of duty-cycle distortion.
      - breaks the slew limits
-     - No padding cell smaller than clkbuf_2 in front of a trunk inverter.
+     - No clkbuf_1 as padding (``flow/post_cts.tcl``).
      - sign-off's electrical check
-     - open
+     - trial r08c: largest clock-net slew 0.71 ns at ss; not routed
    * - 21
      - Duty-cycle distortion reaches the SRAMs, whose read data follows the
        falling clock edge: 0.08 to 0.69 ns of fall-versus-rise insertion by
@@ -252,8 +254,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - breaks function
      - Count inversions from the pin to every sink and gate clock pin; the
        top cell of a one-level tree is a buffer.
-     - an inversion count on the clock-tree database (not written yet)
-     - open
+     - an inversion count on the clock-tree database (a scratch script in
+       trial r08c; no project check yet)
+     - trial r08c: every sink and gate clock pin sees an even count
    * - 26
      - The trigger-primitive bus budgets do not chain between towers: a
        tower may put ``tp_out`` on its pin up to 6.9 ns after its clock
