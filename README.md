@@ -86,7 +86,7 @@ does not pass stand in `signoff/pending`.
     make ci           # what CI runs: model self-test, bench and mutants,
                       # coverage and four-state check, beside the flow
                       # through global placement with scan stitching, early
-                      # sign-off and floorplan check (about 25 min)
+                      # sign-off and floorplan check (about 16 min)
     make bench        # the eleven testbench runs through signoff
     make flow-place   # synthesis through detailed placement in build/flow
     make flow-cts     # the clock trees, then flow/shift_hold.tcl (shift-mode
@@ -106,11 +106,9 @@ does not pass stand in `signoff/pending`.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 CI runs its function checks and its flow side by side. Its last rehearsal
-on a clean clone with an empty HOME (commit 9c41745) passed in 30 minutes
-while the machine also ran a detailed route on 14 threads: the function
-side took 12 minutes, the flow side 30, of which 7 went to the floorplan
-step's setup repair that commit dc2f6a4 then cut to seconds. The aim is 20
-minutes; global placement (12 minutes on 8 threads unloaded) is the rest. Build output goes to
+on a clean clone with an empty HOME (commit bc1877c, an otherwise idle
+machine) passed in 948 s (16 minutes), against a 20-minute aim: global
+placement took 9.4 minutes of the flow side. Build output goes to
 `build/`, which may be a link to a cache folder.
 
 `make signoff` passes only if sign-off ends in SIGNOFF PASS or SIGNOFF OPEN
