@@ -551,7 +551,8 @@ and spacing).
 Each trunk wire ends in one to three top cells of its tree. The trees are
 cut by recursive bisection, at most 20 sinks within 120 um to a leaf cell,
 at most 12 leaf cells within 500 um to a level-2 cell and at most 6 cells
-within 1,000 um above that. Every level above the leaves is a clkinv_16,
+within 1,000 um above that. Nine cells or fewer go to three top cells
+whatever their spread. Every level above the leaves is a clkinv_16,
 and the leaves are clkbuf_16 or clkinv_8, whichever makes the number of
 inversions from the root even. Each SRAM clock pin, and each group of far
 sinks (registers more than 100 um outside the box of the middle 99% of
@@ -701,6 +702,38 @@ at ss with the 5% OCV derate and no exception, and hold slack 1.21 to
   pins stay on the east edge, and ``scan_clk`` with them, since it matters
   in shift mode only, where the shift-mode step balances the domains.
 
+**ABC's netlist (run r09).** On the placement of ABC's netlist the
+correlation unit lies further west (its registers span x = 275 to 1,719 um),
+and its trunk runs 3.0 mm with a repeater. The tree stage gave every core
+sink 4.286 to 4.595 ns at ss (placement estimate), the correlation tree six
+levels deep, because the 1,000 um limit cut its seven level-3 cells into
+pairs twice more. With nine cells or fewer going to three top cells, that
+tree has four levels and its own sinks come 0.30 ns earlier, but a far SRAM
+side branch of the correlation tree sets the latest sink, and after
+balancing every sink lies at 4.292 to 4.541 ns (clock-tree trial t1 on the
+r09 placement). The window's upper end is missed by 0.74 ns at the tree
+stage, which this structure cannot recover while the correlation unit sits
+2 to 2.7 mm from the clock pin.
+
+**Scan clock.** In func mode ``scan_clk`` is no clock, so the flow's data
+repairs buffered its net. In run r08 it reached the rx root mux, 2.7 mm west
+of the pin, through ten data buffers, and at sign-off the rx port register
+of chain 0 was clocked 2.24 ns after the mean of the scan port registers
+(limit 1.2 ns). The clock-tree step now removes those buffers and builds a
+scan clock trunk: a clkbuf_16 at the pin drives the core and ro muxes
+beside it, and a trunk wire on the ``clock_trunk`` rule, with a clkbuf_16
+repeater at each third, reaches the rx mux. The trunk is dont_touch, so no
+later repair changes it. On the r08 placement (clock-tree trial s1) the
+domains' mean ``scan_clk`` arrivals before the shift-mode balance were
+4.06 ns (core), 4.10 ns (rx) and 3.42 ns (ro), against 5.02, 6.54 and
+3.27 ns in run r08, and two delay cells balanced them within 0.05 ns.
+
+**Rx and ro trees.** The tree builder makes these two trees, and in run
+r08 it left one ro register on an upper net that drives ten leaf buffers
+(295 ps clock-pin slew at tt, against 150 ps). After the tree is built,
+each register on an inner net of either tree moves to the nearest leaf net
+with room under the fanout limit of 20.
+
 Closure on the routed database
 ------------------------------
 
@@ -771,8 +804,18 @@ r07 six clkbuf_1 repeaters sized that way drove up to 1.2 mm of routed wire
 0.2 pF/mm of its pins' half-perimeter (``set_load``), and ``repair_design``
 runs again until no changed net is left without one, before and after the
 hold repair. The second round's extraction then shows the first round's
-new nets with their routed wires. Two faults of the router shape the
-sessions:
+new nets with their routed wires.
+
+``repair_design`` meets a slew miss on an extracted net by sizing its
+driver up, and then judges the net on its own Steiner estimate, which does
+not see the routed wire's resistance. In run r08, 41 pins of data nets
+stayed over the 0.75 ns limit at ss that way, most of them far loads of
+long nets (eight antenna diodes at 0.99 ns on one net behind a buf_12). So
+each round then takes every non-clock net with a pin over 0.62 ns on the
+extraction and puts a buf_8 halfway to the centre of its far loads (those
+at least half as far from the driver as the farthest), which then drives
+them. On r08's final timing database, a third func round split 619 nets
+this way, with no change of slack on the estimates. Two faults of the router shape the sessions:
 
 - The detailed route after an antenna repair can break nets with a
   non-default rule that it was not asked to change (run r06: four clock

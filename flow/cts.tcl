@@ -259,7 +259,10 @@ proc build_side {branch groups feed x y row} {
 # SDC's fanout limit) within 120 um (half perimeter) to a leaf cell, at most
 # 12 leaf cells within 500 um to a level-2 cell, and at most 6 cells within
 # 1,000 um above that, until at most three top cells are left, which the
-# trunk wire drives. On the r08 placement one top cell at the trunk's end
+# trunk wire drives. Nine cells or fewer go to three top cells whatever
+# their spread: on the r09 placement the 1,000 um limit cut the seven
+# level-3 cells of the correlation tree into pairs twice more, and its
+# latest sink came 0.95 ns after the r08 placement's. On the r08 placement one top cell at the trunk's end
 # driving the whole correlation region took 0.73 ns at ss with a 0.6 ns
 # edge, and two or three take one level less. Every level above the leaves
 # is a clkinv_16, and the leaves are clkbuf_16 or clkinv_8, whichever makes
@@ -326,6 +329,8 @@ proc build_tree {net branch} {
       set groups [bisect $items 20 120]
     } elseif {[llength $items] <= 4} {
       set groups [list $items]
+    } elseif {[llength $items] <= 9} {
+      set groups [bisect $items 3 1e9]
     } elseif {[llength $levels] == 1} {
       set groups [bisect $items 12 500]
     } else {
@@ -430,6 +435,72 @@ proc buffer_loads {net name} {
 set rx_root [buffer_loads $rx_root clk_root_rx]
 set ro_root [buffer_loads $ro_root clk_root_ro]
 
+# SCAN CLOCK TRUNK
+# In func mode scan_clk is no clock, so the flow's repairs buffer its net as
+# data. In run r08 it reached the rx root mux, 2.7 mm west of the pin,
+# through ten data buffers and 3.8 ns more wire delay at ss than the
+# placement estimate, and put the rx port registers 2.24 ns from the mean
+# of the scan port registers. Those buffers are removed here. A clkbuf_16
+# at the pin drives the core and ro muxes beside it, and a trunk on the
+# clock layers with a clkbuf_16 repeater at each third reaches the rx mux.
+# The trunk stays dont_touch, so later data repairs leave it as built.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_pins {}
+foreach port {core_clk rx_clk ro_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  foreach load [$port_net getITerms] {
+    set mux [$load getInst]
+    foreach pin [$mux getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "S" && [$pin getNet] ne $port_net} {
+        dict set scan_pins $port $pin
+      }
+    }
+  }
+}
+if {[dict size $scan_pins] != 3} {
+  utl::error FLW 1010 "Found [dict size $scan_pins] root mux scan inputs, not 3."
+}
+
+set repeaters {}
+set todo [list $scan_net]
+while {[llength $todo]} {
+  set todo [lassign $todo net]
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal] || $pin in [dict values $scan_pins]} continue
+    set inst [$pin getInst]
+    if {![regexp {__(buf_|clkbuf_|clkdlybuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+      utl::error FLW 1011 "scan_clk drives [$inst getName]/[[$pin getMTerm] getName], not a buffer or a root mux."
+    }
+    lappend repeaters $inst
+    lappend todo [[$inst findITerm X] getNet]
+  }
+}
+foreach pin [dict values $scan_pins] {
+  $pin disconnect
+}
+foreach inst $repeaters {
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+utl::info FLW 1012 "scan_clk: [llength $repeaters] data buffers removed."
+
+lassign [$scan_net getBTerms] scan_port
+lassign [$scan_port getFirstPinLocation] found pin_x pin_y
+set scan_root [add_clock_cell clk_scan_root clkbuf_16 [expr {$pin_x / double($dbu) - 30}] [expr {$pin_y / double($dbu)}] $scan_net]
+[dict get $scan_pins core_clk] connect $scan_root
+[dict get $scan_pins ro_clk] connect $scan_root
+lassign [location [[dict get $scan_pins rx_clk] getInst]] rx_x rx_y
+lassign [location [[$scan_root getFirstOutput] getInst]] root_x root_y
+set scan_trunk $scan_root
+foreach part {1 2} {
+  set scan_trunk [add_clock_cell clk_scan_trunk_$part clkbuf_16 \
+    [expr {$root_x + ($rx_x - $root_x) * $part / 3.0}] [expr {$root_y + ($rx_y - $root_y) * $part / 3.0}] $scan_trunk]
+}
+[dict get $scan_pins rx_clk] connect $scan_trunk
+set_dont_touch [get_cells {clk_scan_root clk_scan_trunk_*}]
+set_dont_touch [get_nets {clk_scan_root_net clk_scan_trunk_*_net}]
+
 # The flow's CTS step runs repair_clock_inverters after this script, which
 # would clone every clock inverter next to each of its loads. The core tree
 # is dont_touch until post_cts.tcl.
@@ -458,7 +529,7 @@ foreach name {met3 met4} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk_|side_\w+_\d+$)} [$inst getName]]} {
+  if {[regexp {^clk_(trunk_|scan_|side_\w+_\d+$)} [$inst getName]]} {
     foreach pin [$inst getITerms] {
       if {[$pin isOutputSignal]} {
         assign_ndr -ndr clock_trunk -net [[$pin getNet] getName]

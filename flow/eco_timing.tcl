@@ -20,7 +20,8 @@
 #      repeaters were sized so and then drove up to 1.2 mm of routed wire
 #      (262 fF against 81 fF). Such nets get an estimate of their wire
 #      capacitance from their pins' spread, and repair_design runs again,
-#      until no net is left without one.
+#      until no net is left without one. A net whose extracted wire still
+#      slews past a tightened limit is then split by a repeater.
 #   3. repair_timing for hold with ECO_HOLD_MARGIN at all three corners.
 #   4. Legalization of the new and resized cells alone, every other cell
 #      locked; the wires of each net whose pins changed or moved are
@@ -157,6 +158,115 @@ proc repair_electrical {} {
   }
 }
 repair_electrical
+
+# 2a. LONG ROUTED NETS
+# repair_design sizes the driver of an extracted net that misses the slew
+# limit, and then judges it on its own Steiner estimate, which does not see
+# the routed wire's resistance (run r08: 41 data-net pins left over the
+# limit at ss). Each non-clock net with a pin still over the tightened limit
+# on the extraction gets a repeater halfway to the centroid of its far
+# loads, which then drives those loads.
+set ::SPLIT_SLEW_LIMIT 0.62
+
+proc slow_pins {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition 0.75 [current_design]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+proc pin_location {object} {
+  if {[string match *dbBTerm* $object]} {
+    set box [$object getBBox]
+  } else {
+    set box [[$object getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_net {net index} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [pin_location $iterm]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+    } else {
+      lappend loads [list [$bterm getName] [pin_location $bterm]]
+    }
+  }
+  if {$driver eq {} || [llength $loads] == 0} {
+    return 0
+  }
+  lassign [pin_location $driver] dx dy
+  set far_distance 0
+  foreach load $loads {
+    lassign [lindex $load 1] x y
+    set far_distance [expr {max($far_distance, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    lassign [lindex $load 1] x y
+    if {abs($x - $dx) + abs($y - $dy) >= 0.5 * $far_distance} {
+      lappend far [lindex $load 0]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  set count [llength $far]
+  set x [expr {($dx + $sx / $count) / 2.0 / $dbu}]
+  set y [expr {($dy + $sy / $count) / 2.0 / $dbu}]
+  set name slew_split_$::env(ONYX_TIMING_MODE)_$index
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [concat [get_pins -quiet $far] [get_ports -quiet $far]] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  return 1
+}
+
+proc split_long_nets {} {
+  set nets [dict create]
+  foreach pin [slow_pins $::SPLIT_SLEW_LIMIT] {
+    set object [get_pins -quiet $pin]
+    if {[llength $object] == 1} {
+      set net [get_nets -quiet -of_objects $object]
+      if {$net eq {}} continue
+      set net [sta::sta_to_db_net $net]
+    } elseif {[set port [$::block findBTerm $pin]] ne "NULL"} {
+      set net [$port getNet]
+    } else {
+      utl::error FLW 1003 "Slew report names $pin, which is neither one cell pin nor one port."
+    }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      utl::warn FLW 1004 "Clock net [$net getName] over $::SPLIT_SLEW_LIMIT ns at $pin; left to the clock stages."
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    incr count [split_net $net $count]
+  }
+  utl::info FLW 1005 "$count routed nets over $::SPLIT_SLEW_LIMIT ns split by a repeater."
+  return $count
+}
+if {[split_long_nets]} {
+  repair_electrical
+}
 
 # 3. HOLD
 # The hold buffers' own nets are estimated and repaired in turn (a trial on

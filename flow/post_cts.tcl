@@ -149,6 +149,71 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout 20
 
+# REGISTERS ON INNER TREE NETS
+# The tree builder can hang a register on a net that also drives buffers of
+# its tree (run r08: u_readout/done_pointer[3] on an upper net of the ro
+# tree, 295 ps clock-pin slew at tt against 150). Each such register of the
+# rx and ro trees moves to the nearest leaf net of its tree that stays
+# within the fanout limit.
+proc move_inner_registers {root limit} {
+  set block [ord::get_db_block]
+  set inner {}
+  set leaves {}
+  set todo [list [$block findNet $root]]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    set drives 0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {[regexp {__(clkbuf|buf_)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend todo $output
+          set drives 1
+        }
+      }
+    }
+    if {$drives} {
+      lappend inner $net
+    } else {
+      lappend leaves $net
+    }
+  }
+  set moved 0
+  foreach net $inner {
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal] || [[$pin getMTerm] getName] ne "CLK"} continue
+      set inst [$pin getInst]
+      if {![string match *df* [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_distance 1e12
+      foreach leaf $leaves {
+        if {[llength [$leaf getITerms]] > $limit} continue
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 1013 "No leaf net of $root with room for [$inst getName]."
+      }
+      $pin disconnect
+      $pin connect $best
+      utl::info FLW 1014 [format "%s moved from %s to leaf net %s, %.0f um away." [$inst getName] \
+        [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      incr moved
+    }
+  }
+  return $moved
+}
+foreach root {clk_root_rx_net clk_root_ro_net} {
+  move_inner_registers $root 20
+}
+
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_sdc $::env(ONYX_SDC_FILE)
