@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/onyx_clu.toml
 JOBS ?= 8
 
-.PHONY: all ci ci-function ci-layout model-test cases bench mutants coverage fourstate scan-capture early floorplan-check signoff \
+.PHONY: clock-report all ci ci-function ci-layout model-test cases bench mutants coverage fourstate scan-capture early floorplan-check signoff \
         own-checks power-sources power-sources-check gds lef lib netlist spef sdc
 
 all: ci
@@ -85,6 +85,11 @@ signoff: flow-eco
 
 own-checks:
 	python3 scripts/own_checks.py --parasitics $(SIGNOFF_OUT)/parasitics
+
+# Arrivals by corner and by branch of the core clock, for run records.
+clock-report:
+	python3 scripts/clock_report.py --odb $(ECO_RESULTS)/6_final.odb \
+	  --spef '$(SIGNOFF_OUT)/parasitics/{corner}.spef' --branches
 
 # IR-DROP FEED POINTS
 # signoff/power_sources.toml is generated from the floorplan's met5 straps.

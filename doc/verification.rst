@@ -102,6 +102,11 @@ power_sources    the IR feed points in                          a copy with one 
 ``own_checks.py`` itself was seen failing on a pending file with a row for
 an item that passes.
 
+``make clock-report`` runs the clock report on the final database with
+sign-off's extraction and ``--branches``, which adds each trunk and side
+branch's earliest and latest sink at every corner. That table carries no
+verdict and serves the run records.
+
 Scan capture
 ~~~~~~~~~~~~
 

@@ -47,7 +47,7 @@ if {{$root eq ""}} {{
 }}
 puts "ROOT [$root getName]"
 
-proc walk {{net gated repeaters}} {{
+proc walk {{net gated repeaters branch}} {{
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {{
     set cell [get_cells -of_objects $pin]
     set lib [get_lib_cells -of_objects $cell]
@@ -57,21 +57,25 @@ proc walk {{net gated repeaters}} {{
       continue
     }}
     if {{[get_property $lib is_buffer] || [get_property $lib is_inverter]}} {{
+      if {{[regexp {{^clk_(trunk_[a-z_]+|side_[a-z_]+_[0-9]+)$}} [get_name $cell]]
+           && ![string match *_repeater [get_name $cell]]}} {{
+        set branch [get_name $cell]
+      }}
       if {{$output ne ""}} {{
-        walk $output $gated [expr {{$repeaters + 1}}]
+        walk $output $gated [expr {{$repeaters + 1}}] $branch
       }}
     }} elseif {{[get_property $pin is_register_clock]}} {{
       set kind [expr {{[get_property $lib is_memory] ? "sram" : "register"}}]
       set arrival [get_property $pin arrival_max_rise]
-      puts "SINK $gated $kind $repeaters $arrival [get_full_name $pin]"
+      puts "SINK $gated $kind $repeaters $branch $arrival [get_full_name $pin]"
     }} elseif {{[get_property $pin is_clock] && $output ne ""}} {{
-      walk $output 1 $repeaters
+      walk $output 1 $repeaters $branch
     }} else {{
       puts "OTHER [get_full_name $pin]"
     }}
   }}
 }}
-walk [get_nets [$root getName]] 0 0
+walk [get_nets [$root getName]] 0 0 root
 
 # REGIONAL GATE ENABLES
 foreach inst [$block getInsts] {{
@@ -152,11 +156,11 @@ def measure(corner, args, threads):
     others = []
     gates = []
     for line in lines:
-        fields = line.split(maxsplit=5)
+        fields = line.split(maxsplit=6)
         if fields and fields[0] == "SINK":
-            gated, kind, repeaters, arrival, pin = fields[1:]
+            gated, kind, repeaters, branch, arrival, pin = fields[1:]
             sinks.append({"gated": gated == "1", "kind": kind, "repeaters": int(repeaters),
-                          "arrival": float(arrival), "pin": pin})
+                          "branch": branch, "arrival": float(arrival), "pin": pin})
         elif fields and fields[0] == "OTHER":
             others.append(fields[1])
         elif fields and fields[0] == "GATE":
@@ -170,6 +174,22 @@ def measure(corner, args, threads):
     return sinks, others, gates
 
 
+# A branch is the tree below a trunk inverter or a side branch's long-wire
+# buffer, named after that cell.
+def print_branches(results):
+    corners = list(results)
+    print(f"{'Branch':<22} {'Sinks':>6} " + " ".join(f"{corner:>15}" for corner in corners))
+    names = sorted({sink["branch"] for sinks, _, _ in results.values() for sink in sinks})
+    for name in names:
+        cells = []
+        count = 0
+        for corner in corners:
+            arrivals = [sink["arrival"] for sink in results[corner][0] if sink["branch"] == name]
+            count = len(arrivals)
+            cells.append(f"{min(arrivals):>7.3f}-{max(arrivals):<7.3f}")
+        print(f"{name:<22} {count:>6} " + " ".join(cells))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Insertion delay and skew of core_clk by corner.")
     parser.add_argument("--odb", required=True, type=Path, help="database with a built clock tree")
@@ -179,6 +199,8 @@ def main():
     parser.add_argument("--insertion", nargs=2, type=float, default=INSERTION, metavar=("MIN", "MAX"))
     parser.add_argument("--skew", type=float, default=SKEW)
     parser.add_argument("--gated-share", type=float, default=GATED_SHARE)
+    parser.add_argument("--branches", action="store_true",
+                        help="also list each trunk and side branch's arrivals by corner")
     args = parser.parse_args()
 
     report = Report()
@@ -202,6 +224,9 @@ def main():
         arrivals = [sink["arrival"] for sink in sinks]
         print(f"{corner:<14} {len(arrivals):>6} {min(arrivals):>7.3f} {max(arrivals):>7.3f} "
               f"{statistics.mean(arrivals):>7.3f} {max(arrivals) - min(arrivals):>7.3f}")
+
+    if args.branches:
+        print_branches(results)
 
     sinks, others, gates = results[LIMIT_CORNER]
     registers = [sink for sink in sinks if sink["kind"] == "register"]
