@@ -36,7 +36,7 @@ Pins
 ----
 
 ``flow/floorplan.py`` places the pins from the port names on the fixed
-outline. The positions below are those of the layout of runs r05 to r08, in
+outline. The positions below are those of the layout of runs r05 to r10, in
 um from the south-west die corner. The pin pitch on the west and east edges
 follows the met3 tracks, and the bus pins follow the tracks of their layer.
 
@@ -374,10 +374,10 @@ Scan
 The block has full scan with eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, stitched by placement. A lockup latch
 (sky130_fd_sc_hd__dlxtn_1) sits wherever a chain changes clock domain. The
-chains of the layout of runs r05 to r08 are those stitched in run r04 on the
-same placement:
+flow stitches the chains on each placement. Runs r04 to r10 gave the same
+chain lengths, lockup latches and domain order:
 
-.. list-table:: Scan chains, stitched in run r04 (layout of runs r05 to r08)
+.. list-table:: Scan chains, run r10 (the same in runs r04 to r08)
    :header-rows: 1
    :widths: 10 15 15 60
 

@@ -722,8 +722,10 @@ of chain 0 was clocked 2.24 ns after the mean of the scan port registers
 (limit 1.2 ns). The clock-tree step now removes those buffers and builds a
 scan clock trunk: a clkbuf_16 at the pin drives the core and ro muxes
 beside it, and a trunk wire on the ``clock_trunk`` rule, with a clkbuf_16
-repeater at each third, reaches the rx mux. The trunk is dont_touch, so no
-later repair changes it. On the r08 placement (clock-tree trial s1) the
+repeater at each third, reaches the rx mux. Its cells are dont_touch, so
+no later repair changes them. Its nets are not, since the antenna repair
+after global routing must add diodes to them (with the nets dont_touch too,
+it stopped with ODB-0373 in the first attempt of run r10). On the r08 placement (clock-tree trial s1) the
 domains' mean ``scan_clk`` arrivals before the shift-mode balance were
 4.06 ns (core), 4.10 ns (rx) and 3.42 ns (ro), against 5.02, 6.54 and
 3.27 ns in run r08, and two delay cells balanced them within 0.05 ns.

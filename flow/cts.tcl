@@ -443,7 +443,9 @@ set ro_root [buffer_loads $ro_root clk_root_ro]
 # of the scan port registers. Those buffers are removed here. A clkbuf_16
 # at the pin drives the core and ro muxes beside it, and a trunk on the
 # clock layers with a clkbuf_16 repeater at each third reaches the rx mux.
-# The trunk stays dont_touch, so later data repairs leave it as built.
+# Its cells stay dont_touch, so later data repairs leave them as built. Its
+# nets must not be: the antenna repair after global routing stops with
+# ODB-0373 on a diode for a dont_touch net.
 set scan_net [[$block findBTerm scan_clk] getNet]
 set scan_pins {}
 foreach port {core_clk rx_clk ro_clk} {
@@ -499,7 +501,6 @@ foreach part {1 2} {
 }
 [dict get $scan_pins rx_clk] connect $scan_trunk
 set_dont_touch [get_cells {clk_scan_root clk_scan_trunk_*}]
-set_dont_touch [get_nets {clk_scan_root_net clk_scan_trunk_*_net}]
 
 # The flow's CTS step runs repair_clock_inverters after this script, which
 # would clone every clock inverter next to each of its loads. The core tree

@@ -9,8 +9,7 @@
 #
 # 1. Each domain's sinks arrive, on average, no earlier than the latest
 #    domain's: delay cells go in front of the scan input of each earlier
-#    root mux, where they change nothing in func mode. The scan clock
-#    trunk of cts.tcl is dont_touch, and is released for each insertion.
+#    root mux, where they change nothing in func mode.
 # 2. repair_timing -hold against the shift SDC at both corners mends what
 #    is left, with the flow's hold margin.
 # The database is written back as 4_cts.odb.
@@ -129,11 +128,8 @@ dict for {port data} $muxes {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $scan_pin]]]
     lassign [$inst getLocation] x y
     set name clk_scan_delay_[incr added]
-    set trunk [get_nets -of_objects [get_pins $scan_pin]]
-    unset_dont_touch $trunk
     insert_buffer -buffer_cell $cell -load_pins [get_pins $scan_pin] -buffer_name $name \
       -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set_dont_touch $trunk
     estimate_parasitics -placement
   }
 }
