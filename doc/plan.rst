@@ -816,8 +816,11 @@ long nets (eight antenna diodes at 0.99 ns on one net behind a buf_12). So
 each round then takes every non-clock net with a pin over 0.62 ns on the
 extraction and puts a buf_8 halfway to the centre of its far loads (those
 at least half as far from the driver as the farthest), which then drives
-them. On r08's final timing database, a third func round split 619 nets
-this way, with no change of slack on the estimates. Two faults of the router shape the sessions:
+them. On the second timing round's database of run r08, a third func
+round split 619 nets this way with no change of slack on the estimates,
+and left one data net of nine pins at 0.80 ns once routed and extracted. A
+fourth, shift round left one pin at 0.79 ns, the input of one of its own
+repeaters. Two faults of the router shape the sessions:
 
 - The detailed route after an antenna repair can break nets with a
   non-default rule that it was not asked to change (run r06: four clock
