@@ -181,6 +181,18 @@ foreach net [$::block getNets] {
 utl::info FLW 973 "[llength $::reroute] clock nets longer than $::CLOCK_REROUTE_SPAN um with [format %.0f $thin_total] um on met1 and met2 are routed again on met3 and met4."
 
 # 2. CLOCK SLEW AND LONG SRAM CLOCK WIRES
+# The scan clock trunk's cells are dont_touch (flow/cts.tcl), and odb
+# refuses to disconnect their pins (ODB-0370). Their flag is cleared for
+# the move alone.
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
 proc is_diode {iterm} {
   return [string match *__diode_* [[[$iterm getInst] getMaster] getName]]
 }
@@ -226,8 +238,7 @@ proc add_repeater {net x y} {
   set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   foreach load [load_iterms $net 1] {
-    $load disconnect
-    $load connect $output
+    move_pin $load $output
   }
   [$inst findITerm A] connect $net
   [$inst findITerm X] connect $output
@@ -290,8 +301,7 @@ proc remove_delay {inst} {
   set output [[$inst findITerm X] getNet]
   foreach load [$output getITerms] {
     if {[$load getInst] ne $inst} {
-      $load disconnect
-      $load connect $input
+      move_pin $load $input
     }
   }
   odb::dbInst_destroy $inst
@@ -480,8 +490,7 @@ dict for {name net} $touched {
 foreach net $::reroute {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
-    $driver disconnect
-    $driver connect $net
+    move_pin $driver $net
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

@@ -1,12 +1,20 @@
-Run r10: the clean run, with ABC's netlist and the new clock scripts
-===================================================================
+Run r10: ABC's netlist and the new clock scripts, routed
+=======================================================
 
-Run r10 is ``make signoff JOBS=14`` in a fresh clone of commit 82a2753
-with an empty build folder and an empty HOME, started once and left to
-finish: every stage was built by make from committed files. Placement, the
-tree and the base routing ran on 8 threads, the routing and ECO stages on
-14, with ``OR_SEED = 42``. SRAM paths rest on the typical-only SRAM views,
-so every figure on them is an estimate.
+Run r10 was meant as the clean run: ``make signoff JOBS=14`` in a fresh
+clone of commit 82a2753, with an empty build folder and an empty HOME. It
+stopped in global routing, when the antenna repair tried to add a diode to
+a scan clock trunk net that the tree stage had made dont_touch
+(``ODB-0373``). Commit 15a04db keeps only the trunk's cells dont_touch. The
+run then went on in a copy of its build folder, in a fresh clone of
+15a04db, with every result from the tree stage on removed, so make built
+the tree, routing, ECO and sign-off again from r10's placement. Commit
+15a04db changed no script before the tree, so synthesis, floorplan and
+placement are what a clean run of it builds. It is still not the clean run
+that the closure asks for, since make ran twice. Placement, the tree and the
+base routing ran on 8 threads, the routing and ECO stages on 14, with
+``OR_SEED = 42``. SRAM paths rest on the typical-only SRAM views, so every
+figure on them is an estimate.
 
 It is the first routed run with ABC's mapping (``runs/r08_mapping.rst``)
 and with the clock scripts of the design plan's Clock trunk section. Run
