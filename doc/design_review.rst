@@ -161,7 +161,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        unit.
      - clock report at the clock-tree stage on the placed database
      - trial r08c (tree stage, placement estimate): 3.343 to 3.658 ns at
-       ss with the levels sized with their wire; not routed
+       ss with the levels sized with their wire. Run r10 (ABC's netlist):
+       4.292 to 4.541 ns at the tree stage, 4.239 to 4.985 ns routed; open
    * - 16
      - Top-level tree nets (correlation 0.95 pF, fit 1.23 pF) slew 0.98 and
        1.26 ns at ss against 0.75 ns, and the leaf clock pins see 0.19 ns at
@@ -171,7 +172,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        repeater to tree nets.
      - sign-off's clocks and electrical checks; ``report_check_types
        -max_slew`` at the clock-tree stage
-     - open
+     - run r10: the trunk nets into the correlation and fit top cells slew
+       0.77 ns at ss; no leaf clock pin over the limit at tt; open
    * - 17
      - One side buffer drives the correlation unit's seven SRAM clock pins
        (port 1 of the five history SRAMs, port 0 of ``u_derand`` and
@@ -182,8 +184,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - Each SRAM clock pin and each far-sink group takes a side branch of
        its own with an end cell near it (``flow/cts.tcl``).
      - clock report (SRAM sinks), sign-off's electrical check
-     - trial r08c: SRAM and far-sink branches at 3.35 to 3.55 ns at ss; not
-       routed
+     - trial r08c: SRAM and far-sink branches at 3.35 to 3.55 ns at ss.
+       Run r10: 4.344 to 4.852 ns at ss routed, no SRAM clock pin over the
+       slew limit
    * - 18
      - Single trunk wires of 2.2 to 2.5 mm reach 0.65 to 0.80 ns of slew at ss
        with a clkinv_16 (1.0 ns with r05's 953 um on met1 and met2), and the
@@ -193,7 +196,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        the budget; the ECO's reroute to met3 and met4 (Closure on the routed
        database) removes the met1 and met2 share.
      - sign-off's clocks check on the routed database
-     - open
+     - fails in run r10: 0.890 ns at the correlation trunk's repeater, 0.777
+       ns at the west trunk's, at ss
    * - 19
      - Delay cells scale from ss to ff by 0.36 to 0.39, loaded clock
        inverters by 0.41 to 0.49 and wires not at all, so branches padded
@@ -203,14 +207,16 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - The flow's hold repair and the ECO timing rounds repair hold at ff in
        both modes; the budget must list ff insertion by branch.
      - sign-off's slack check at ff, both modes
-     - open: next routed run
+     - run r10: hold at ff +0.149 ns in func mode and +0.104 ns in shift
+       mode
    * - 20
      - A clkbuf_1 padding cell driving a trunk clkinv_16 slews 0.75 to
        0.79 ns at ss and adds 0.2 ns of duty-cycle distortion.
      - breaks the slew limits
      - No clkbuf_1 as padding (``flow/post_cts.tcl``).
      - sign-off's electrical check
-     - trial r08c: largest clock-net slew 0.71 ns at ss; not routed
+     - run r10: no clkbuf_1 padding; the clock pins over the slew limit
+       are on trunk nets
    * - 21
      - Duty-cycle distortion reaches the SRAMs, whose read data follows the
        falling clock edge: 0.08 to 0.69 ns of fall-versus-rise insertion by
@@ -229,14 +235,17 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        (``flow/shift_hold.tcl``) and repairs shift-mode hold there and in the
        ECO's second timing round.
      - sign-off's slack check, shift mode at ff
-     - open: next routed run
+     - run r10: the domains' mean scan_clk arrivals within 0.05 ns at the
+       tree stage (scan clock trunk and four delay cells); shift hold
+       +0.104 ns at ff
    * - 23
      - The bus taps carry 192 sinks each (384 bus flops), not 96, and stand
        about 1.03 mm from the pin, not 0.75 mm.
      - note
      - Correct the bus rows of the budget.
      - clock report by branch at the clock-tree stage
-     - open
+     - budget corrected (192 sinks each); run r10: 4.386 to 4.565 ns at ss
+       routed
    * - 24
      - The routed-drift estimate (0.12 ns) is not calibrated: from r05's tree
        stage to r07's routed database the latest sink moved 0.53 ns and skew
@@ -246,7 +255,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - Balance the branches again on the routed extraction as a stage of the
        flow; record each branch's arrival at the tree stage and routed.
      - clock report at the tree stage and on the routed database
-     - open
+     - confirmed by run r10: skew 0.268 ns at the tree stage, 0.746 ns
+       routed; no routed balancing stage yet; open
    * - 25
      - A tree of 20 sinks or fewer whose single top cell is the top inverter
        has an odd number of inversions and clocks its sinks on the wrong
@@ -256,7 +266,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        top cell of a one-level tree is a buffer.
      - an inversion count on the clock-tree database (a scratch script in
        trial r08c; no project check yet)
-     - trial r08c: every sink and gate clock pin sees an even count
+     - trial r08c: every sink and gate clock pin sees an even count; run
+       r10: gate-level bench passes on the final netlist (22 of 22)
    * - 26
      - The trigger-primitive bus budgets do not chain between towers: a
        tower may put ``tp_out`` on its pin up to 6.9 ns after its clock

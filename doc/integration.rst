@@ -14,7 +14,7 @@ Each copy passes the bus on to the copy south of it. The function, the
 floorplan and the clock trunk are in the design plan, and the ports and
 registers in the interface notes (*Onyx-CLU interface*).
 
-The block is not signed off. Its latest full sign-off (run r08) ended
+The block is not signed off. Its latest full sign-off (run r10) ended
 SIGNOFF FAIL, with the items under `Open items`_ still failing. Figures that
 rest on the typical-only SRAM models are marked as estimates.
 
@@ -134,7 +134,7 @@ at every sink (flip-flop and SRAM clock pins) after the ``core_clk`` pin, from
 ``scripts/clock_report.py`` with sign-off's extraction at each corner. It
 reads the typical SRAM model at all three corners for the SRAM clock pins.
 
-.. list-table:: Core clock at its sinks, run r08
+.. list-table:: Core clock at its sinks, run r10
    :header-rows: 1
    :widths: 20 25 15 40
 
@@ -143,16 +143,16 @@ reads the typical SRAM model at all three corners for the SRAM clock pins.
      - Skew (ns)
      - Target
    * - ss_100C_1v60
-     - 4.081 to 4.988
-     - 0.907
+     - 4.239 to 4.985
+     - 0.746
      - 3.0 to 3.8 ns, skew 0.6 ns (not met)
    * - tt_025C_1v80
-     - 2.251 to 2.741
-     - 0.490
+     - 2.337 to 2.792
+     - 0.456
      -
    * - ff_n40C_1v95
-     - 1.493 to 1.823
-     - 0.330
+     - 1.557 to 1.880
+     - 0.323
      -
 
 The Liberty views of run r08 give the insertion of each clock at ss (views
@@ -181,7 +181,7 @@ Trigger-primitive bus
 ``tp_out`` at a core edge equals ``tp_in`` as sampled two core edges
 earlier. Stage 1 sits under the north pins and stage 2 above the south pins,
 both on ungated branches of the core clock, with no reset. The output is
-undefined until two edges after ``tp_in`` is driven. Run r08's layout passes
+undefined until two edges after ``tp_in`` is driven. Run r10's layout passes
 the project's bus check (each bit passes exactly two ungated ``core_clk``
 flops).
 
@@ -304,16 +304,18 @@ strap ends with 5 mW for each SRAM macro. This is the specification's limit
 and stands in the locked limits of the block. The chip's drop up to the
 strap ends adds to it, so the chip's budget must leave this 3% to the block.
 
-.. list-table:: Static drop and power, run r08
+.. list-table:: Static drop and power, run r10
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - Worst static drop, each rail
-     - 0.32% (5.8 mV), against 3%
+     - not measured in run r10 (sign-off's IR check stopped on three cells
+       with no supply net, see `Open items`_); 0.32% (5.8 mV) in run r08,
+       against 3%
    * - Power on the bench workload
-     - 140.4 mW, an estimate (the SRAMs count only what their Liberty
+     - 138.6 mW, an estimate (the SRAMs count only what their Liberty
        states, and the activity comes from a run without cell delays)
 
 Resets
@@ -406,7 +408,7 @@ In all, 16,802 flops. The longest chain holds 2,101 flops.
 
 **Shift.** ``scan_mode`` and ``scan_en`` are high and ``scan_clk`` runs at up
 to 25 MHz. All three root muxes then select ``scan_clk``, and ``scan_en``
-holds the three regional clock gates open through their test enable. Run r08's
+holds the three regional clock gates open through their test enable. Run r10's
 final netlist passes the shift simulation through all eight chains.
 
 **Capture.** Capture uses the functional clocks, one domain at a time:
@@ -480,12 +482,11 @@ all corners with twice the cell derate, and are estimates as well.
 Open items
 ----------
 
-These items of run r08's sign-off and own checks are open
+These items of run r10's sign-off and own checks are open
 (``signoff/pending`` and the run's record). Its full sign-off ended SIGNOFF
-FAIL with 26 checks passed: electrical open, and two items of the clocks
-check failing that were not yet listed.
+FAIL with 25 checks passed: electrical and grid failing, and IR not run.
 
-.. list-table:: Open items, run r08
+.. list-table:: Open items, run r10
    :header-rows: 1
    :widths: 22 40 16 22
 
@@ -494,39 +495,37 @@ check failing that were not yet listed.
      - Target
      - Bearing on the chip
    * - Core clock insertion
-     - 4.081 to 4.988 ns at ss (2.251 to 2.741 at tt, 1.493 to 1.823 at
-       ff). The latest sink is ``u_correlation/dout_register[94]``, behind
-       the correlation gate.
+     - 4.239 to 4.985 ns at ss (2.337 to 2.792 at tt, 1.557 to 1.880 at
+       ff). The latest sink is ``u_lane3/partial_sum[4][10]``, behind the
+       fit gate.
      - 3.0 to 3.8 ns at ss
      - The chip's tree must match the measured figure (`Clocks`_).
    * - Core clock skew
-     - 0.907 ns at ss (0.490 at tt, 0.330 at ff)
+     - 0.746 ns at ss (0.456 at tt, 0.323 at ff)
      - 0.6 ns
      - Taken into the Liberty arcs. Internal timing meets setup and hold in
        both modes.
    * - Slew
-     - 53 pins over 0.75 ns at ss (1 at tt, none at ff), worst
-       ``scan_out[1]`` at 1.130 ns
+     - 17 pins over 0.75 ns at ss (none at tt or ff), worst
+       ``clk_trunk_corr_repeater/A`` at 0.890 ns, on the core clock's trunk
+       nets and on eight internal data pins
      - 0.75 ns
-     - ``scan_out[1]`` is a port: its slew at the pin is 1.13 ns at ss.
-       The rest is internal.
-   * - Clock-pin slew
-     - ``u_readout/done_pointer[3]`` at 295 ps at tt
-     - 150 ps
-     - Internal.
-   * - Port-register skew, shift mode
-     - ``u_rx0/entry[0][34]`` 2.240 ns from the port registers' mean at ss
-     - 1.2 ns
-     - Shift timing at the scan ports is taken into the views' arcs only
-       in func mode; the tester's shift budget must allow for it.
+     - Internal. No port is over the limit.
+   * - Supply of three cells
+     - ``clk_scan_root``, ``clk_scan_trunk_1`` and ``clk_scan_trunk_2`` on
+       no supply net in the database, so the grid check fails and the IR
+       check could not run
+     - every cell on ``VDD`` and ``VSS``
+     - None once fixed; the fix is in the flow and has not run in a full
+       pass.
    * - Cell count
-     - 115,463 placed cells with taps and diodes (85,849 synthesized)
+     - 107,117 placed cells with taps and diodes (77,637 synthesized)
      - about 38,000
      - None. The die is fixed.
 
 The other figures of the same sign-off, for reference:
 
-.. list-table:: Sign-off, run r08
+.. list-table:: Sign-off, run r10
    :header-rows: 1
    :widths: 30 23 23 24
 
@@ -535,28 +534,29 @@ The other figures of the same sign-off, for reference:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - func setup
-     - +0.118
-     - +2.629
-     - +3.639
+     - +1.122
+     - +3.287
+     - +4.116
    * - func hold
-     - +0.422
-     - +0.223
-     - +0.129
-   * - shift setup
-     - +6.934
-     - +9.573
-     - +10.655
-   * - shift hold
-     - +0.422
-     - +0.223
+     - +0.559
+     - +0.275
      - +0.149
+   * - shift setup
+     - +7.024
+     - +9.680
+     - +10.735
+   * - shift hold
+     - +0.345
+     - +0.208
+     - +0.104
 
 In the same run routing has no open or short, DRC (run without the density
-check) and LVS are clean and the antenna check passes. Slacks on paths
-through an SRAM are estimates; the worst func setup path at ss starts at
-``u_derand``'s read port.
+check) and LVS are clean, and the antenna and clocks checks pass. Slacks on
+paths through an SRAM are estimates; the worst func setup path at ss starts
+at the ``l0_accept`` port, and at tt and ff at ``u_derand``'s read port.
 
 The scan capture test (*Onyx-CLU verification*, Scan capture) passed on
-run r08's final database: one capture per domain, every captured bit equal
-to the netlist's own functional step, with 192 flops behind SRAM outputs
-capturing unknown values. No capture patterns with fault coverage exist.
+run r10's final database: one capture per domain, every captured bit equal
+to the netlist's own functional step, with the 32 ``u_formatter/fifo_wdata``
+flops behind SRAM outputs capturing unknown values, which checks nothing
+about them. No capture patterns with fault coverage exist.

@@ -345,8 +345,10 @@ cells (0.755 mm2) with ABC's mapping and 85,849 (0.784 mm2) with
 ``-noabc``, and places to 90,035 and 98,508 cells without taps (run r08 and
 its mapping trial, ``runs/r08_mapping.rst``). Both met setup at placement
 by the same margin (+1.87 and +1.77 ns at ss in core_clk by placement
-estimate), so the flow now uses ABC's mapping. The cells go as follows in
-the ABC netlist:
+estimate), so the flow now uses ABC's mapping. Routed with it (run r10),
+the final database holds 107,117 placed cells with taps, antenna diodes,
+hold buffers and the ECO's repeaters. The cells go as follows in the ABC
+netlist:
 
 ===================== ====== ====== =========== ======== ==================
 Unit                  Cells  Flops  Arithmetic  Buffers  Other logic

@@ -443,9 +443,11 @@ set ro_root [buffer_loads $ro_root clk_root_ro]
 # of the scan port registers. Those buffers are removed here. A clkbuf_16
 # at the pin drives the core and ro muxes beside it, and a trunk on the
 # clock layers with a clkbuf_16 repeater at each third reaches the rx mux.
-# Its cells stay dont_touch, so later data repairs leave them as built. Its
-# nets must not be: the antenna repair after global routing stops with
-# ODB-0373 on a diode for a dont_touch net.
+# Its cells stay dont_touch, so later data repairs leave them as built. Their
+# supply pins are tied first: in run r10 the later global_connect calls left
+# these three cells, the only ones still dont_touch, on no supply net.
+# The nets must not be dont_touch: the antenna repair after global routing
+# stops with ODB-0373 on a diode for a dont_touch net.
 set scan_net [[$block findBTerm scan_clk] getNet]
 set scan_pins {}
 foreach port {core_clk rx_clk ro_clk} {
@@ -500,6 +502,7 @@ foreach part {1 2} {
     [expr {$root_x + ($rx_x - $root_x) * $part / 3.0}] [expr {$root_y + ($rx_y - $root_y) * $part / 3.0}] $scan_trunk]
 }
 [dict get $scan_pins rx_clk] connect $scan_trunk
+global_connect
 set_dont_touch [get_cells {clk_scan_root clk_scan_trunk_*}]
 
 # The flow's CTS step runs repair_clock_inverters after this script, which

@@ -71,5 +71,17 @@ if {![design_is_routed]} {
 
 filler_placement $::env(FILL_CELLS)
 check_placement
+
+# global_connect passes over dont_touch cells, which the database no longer
+# needs once routed (run r10: the scan clock trunk's three cells were left
+# on no supply net, and sign-off's grid and IR checks failed on them).
+set kept 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr kept
+  }
+}
+utl::info FLW 1015 "dont_touch cleared on $kept cells before the supply connection."
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

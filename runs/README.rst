@@ -5,16 +5,18 @@ Each run below was made with the flow's make targets on 8 threads with
 ``OR_SEED = 42`` (r05: routing on 14 threads; r06 and r07: the ECO stage
 on 14 threads, on r05's final database; r08 rebuilt everything, routing
 and ECO on 14 threads; r08m is r08's synthesis trial with ABC's mapping,
-on 4 threads; r08c the new clock scripts on r08's placement, on 4 threads).
-For r01 to r03, r08m and r08c, slacks are OpenROAD's estimates with ideal
+on 4 threads; r08c the new clock scripts on r08's placement, on 4 threads;
+r09 the first build of ABC's netlist with them, stopped in global routing;
+r10 the same build with the tree's fixes, routing and ECO on 14 threads).
+For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
-reached. For r04 to r08 they are sign-off's, in func mode on its own
+reached, and for r08c and r09 its estimates with the built tree. For r04 to r08 and r10 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
 Overflow is the global router's, DRC the detailed router's marker count;
-the ECO's incremental global routes (r06 to r08) report no overflow figure
-(n/r; r08's base route: 0). r06's zero markers hid four open trunk nets that sign-off found.
+the ECO's incremental global routes (r06 to r10) report no overflow figure
+(n/r; r08's and r10's base routes: 0). r06's zero markers hid four open trunk nets that sign-off found.
 
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================
 Run   Commit  W     Stage reached      WNS (ns) TNS (ns) Hold     Overflow  DRC   Core area (mm2)  Record
@@ -29,4 +31,6 @@ r07   77418a9 6     GDS (ECO)          +0.45    0        +0.12    n/r       0   
 r08   0e134d4 6     GDS (ECO)          +0.12    0        +0.13    0 / n/r   0     5.728            ``r08_rebuild.rst``
 r08m  9c41745 6     detailed placement +1.87    0        +0.06    not run   n/a   5.728            ``r08_mapping.rst``
 r08c  330e552 6     clock tree         +1.41    0        +0.10    not run   n/a   5.728            ``r08c_clock_trial.rst``
+r09   45902de 6     global route       +1.61    0        +0.09    not run   n/a   5.728            ``r10_abc_clock.rst``
+r10   4e75853 6     GDS (ECO)          +1.12    0        +0.15    0 / n/r   0     5.728            ``r10_abc_clock.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

@@ -10,9 +10,9 @@ run then went on in a copy of its build folder, in a fresh clone of
 15a04db, with every result from the tree stage on removed, so make built
 the tree, routing, ECO and sign-off again from r10's placement. Commit
 15a04db changed no script before the tree, so synthesis, floorplan and
-placement are what a clean run of it builds. It is still not the clean run
-that the closure asks for, since make ran twice. Placement, the tree and the
-base routing ran on 8 threads, the routing and ECO stages on 14, with
+placement are what a clean run of it builds. It is still not the clean
+run that the closure asks for, since make ran three times. Placement, the
+tree and the base routing ran on 8 threads, the routing and ECO stages on 14, with
 ``OR_SEED = 42``. SRAM paths rest on the typical-only SRAM views, so every
 figure on them is an estimate.
 
@@ -76,4 +76,173 @@ The scan clock trunk replaced eight data buffers. The three domains'
 ``scan_clk`` arrivals start 1.6 ns apart (r09, with the buffers: 3.5 ns)
 and four delay cells balance them.
 
-RESULTS
+Routing and ECO
+---------------
+
+Global routing ended with no overflow (met1 47%, met2 42%, met3 44%, met4
+19% used) and detailed routing with no marker. Stage times: global
+placement 16 min, the tree 7 min, global routing with the antenna rounds
+12 min, detailed routing 31 min (r08: 64), final report 3 min.
+
+From the ECO's logs (OpenROAD, placement estimates in the first session,
+its own extractions in the timing rounds)::
+
+    [INFO FLW-0971] before: slow setup 1.275 hold -0.239, typ setup 3.194 hold -0.480, fast setup 3.952 hold -0.534 (ns)
+    [INFO FLW-0973] 80 clock nets longer than 200.0 um with 20898 um on met1 and met2 are routed again on met3 and met4.
+    [INFO FLW-0988] 70 of 156 rerouted clock nets run over 10% of their span on met1 and met2.
+    [INFO FLW-0977] 656 new cells, 376 resized or moved; 2494 nets to route again.
+    [INFO FLW-0991] func mode, before, on the extraction: slow setup 0.994 hold 0.246, typ setup 3.375 hold 0.042, fast setup 4.178 hold 0.000 (ns)
+    [INFO FLW-1005] 566 routed nets over 0.62 ns split by a repeater.
+    [INFO RSZ-0032] Inserted 211 hold buffers.
+    [INFO FLW-0991] shift mode, before, on the extraction: slow setup 7.026 hold 0.296, typ setup 9.681 hold 0.048, fast setup 10.735 hold -0.046 (ns)
+    [INFO FLW-1005] 126 routed nets over 0.62 ns split by a repeater.
+    [INFO RSZ-0032] Inserted 650 hold buffers.
+    [INFO FLW-0991] shift mode, after the repairs, on the extraction and wire estimates: slow setup 7.026 hold 0.501, typ setup 9.681 hold 0.280, fast setup 10.735 hold 0.151 (ns)
+
+The first timing round also warned that five trunk nets (fit, cluster,
+correlation before and after its repeater, west) slew past 0.62 ns at ss
+on the extraction; the rounds leave clock nets alone.
+
+The first attempt of the ECO's first session stopped with ``ODB-0370``: it
+marks a rerouted net for the global router by reconnecting its driver, and
+odb refuses that on a dont_touch cell (``clk_scan_trunk_1``). Commit 4e75853
+clears the flag around such a move, and make was run again in the same
+clone after a fast-forward to it; only the ECO stage and what follows ran
+again.
+
+Sign-off
+--------
+
+The full ``make signoff JOBS=14`` ended::
+
+    FAIL  grid         6 of 7 items passed, 283 s
+            fail pins: 12 supply pins are on no net of their kind (global_connect ties cells that were added late): clk_scan_trunk_1/VGND, clk_scan_trunk_1/VNB, clk_scan_trunk_1/VPB, clk_scan_trunk_1/VPWR, clk_scan_trunk_2/VGND and 7 more
+    FAIL  electrical   17 of 19 items passed, 532 s
+            fail slew/func/ss_100C_1v60: 17 pins over; worst clk_trunk_corr_repeater/A 0.8904 ns (at most 0.75), u_correlation/slew_split_shift_7035372/A 0.854 ns (at most 0.75)
+            fail slew/shift/ss_100C_1v60: 17 pins over; worst clk_trunk_corr_repeater/A 0.8904 ns (at most 0.75), u_correlation/slew_split_shift_7035372/A 0.854 ns (at most 0.75)
+    PASS  slack        36 of 36 items passed, 550 s
+    PASS  clocks       16 of 16 items passed, 1052 s
+    PASS  lvs          11 of 11 items passed, 1411 s
+    PASS  drc          3 of 3 items passed, 2322 s
+    SIGNOFF FAIL onyx_clu (not signed off): 25 passed; failed: grid, ir, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The IR check stopped with "the current of clk_scan_trunk_1,
+clk_scan_trunk_2, clk_scan_root cannot be counted, since their supply pins
+are on no supply net". Everything else passed: clocks (the clock-pin slew
+at tt is 103 ps at most, and the shift-mode port registers lie within
+0.326 ns of their mean at ss; r08 failed both), routing, DRC (density not
+checked), LVS, antenna, equivalence, crossings, the gate-level bench (22 of
+22), power (138.6 mW on the workload, an estimate) and the die-area goal.
+Placed cells 107,117 (with taps and diodes), cell area 1.124 mm2, wire
+5.49 m.
+
+Worst slack from sign-off's reports (ns):
+
+====== ============ ============ ============
+Mode   ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+====== ============ ============ ============
+func   setup +1.122 setup +3.287 setup +4.116
+       hold +0.559  hold +0.275  hold +0.149
+shift  setup +7.024 setup +9.680 setup +10.735
+       hold +0.345  hold +0.208  hold +0.104
+====== ============ ============ ============
+
+The worst func setup path at ss runs from the ``l0_accept`` port to
+``u_accept/served_total[28]``; at tt and ff it is the read of ``u_derand``'s
+port 1 into ``u_fit_loader/amp_header[2]`` (typical SRAM view, an
+estimate). ABC's netlist took func setup at ss from +0.118 ns (r08) to
++1.122 ns.
+
+Electrical fails on 17 pins over 0.75 ns at ss in both modes (r08: 53), of
+two kinds. Nine are on trunk nets: ``clk_trunk_corr_repeater/A`` at
+0.890 ns (the first 2 mm of the correlation trunk), that repeater's output
+with the three top cells and the side cell behind it (0.77 ns), the west
+trunk's repeater and the fit trunk's top cell and side cell (0.77 ns). The
+ECO's first timing round had warned of them at 0.62 ns, and the timing
+rounds leave clock nets alone. Eight are data pins (0.76 to 0.85 ns): the
+inputs of two repeaters that the second timing round (shift mode) added in
+the correlation unit, two antenna diodes and a scan link on the same nets,
+and two ``dout_register`` outputs of the correlation unit with a scan link.
+The last round's own new nets are judged on wire estimates only, and no
+round after it extracts them. The grid check fails on 12 supply pins of ``clk_scan_root``,
+``clk_scan_trunk_1`` and ``clk_scan_trunk_2``, the only cells still
+dont_touch after the tree stage, which the later ``global_connect`` calls
+left on no supply net. LVS passed all the same.
+
+The own checks ran 9 of 11 passing: scan shift (241 s), scan capture
+(932 s), four-state, clock tree, gated share, gate enables, floorplan (45.48%
+at the floorplan), bus latency and IR feed points pass; clock_insertion is
+open as pending says, and clock_skew fails at 0.746 ns with no pending row.
+
+Core clock by branch
+--------------------
+
+``scripts/clock_report.py --branches`` on the final database with sign-off's
+extraction (late rising arrival, ns; side branches of one SRAM pin or a few
+far sinks each are summed up by tree):
+
+===================== ====== ============== ============== ==============
+Branch                Sinks  ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
+===================== ====== ============== ============== ==============
+fit gate              6,482  4.472 to 4.985 2.422 to 2.782 1.609 to 1.869
+correlation gate      4,167  4.471 to 4.888 2.522 to 2.790 1.697 to 1.877
+cluster gate          2,751  4.388 to 4.655 2.455 to 2.607 1.646 to 1.753
+west tap                639  4.654 to 4.962 2.622 to 2.792 1.774 to 1.880
+middle tap              652  4.239 to 4.445 2.337 to 2.457 1.564 to 1.642
+east tap                158  4.286 to 4.487 2.338 to 2.450 1.557 to 1.632
+bus north               192  4.488 to 4.565 2.491 to 2.532 1.671 to 1.701
+bus south               192  4.386 to 4.553 2.426 to 2.518 1.622 to 1.686
+side branches (18)   1 to 3  4.344 to 4.852 2.370 to 2.706 1.576 to 1.818
+all                  15,255  4.239 to 4.985 2.337 to 2.792 1.557 to 1.880
+===================== ====== ============== ============== ==============
+
+At the tree stage (placement estimate; trial t1 of the same tree scripts on
+this placement gives the same figures as r10's tree stage) every branch lay
+within 4.292 to 4.560 ns at ss (skew 0.268 ns). Routed, the fit and west
+branches came out up to 0.44 ns later and the middle and east taps 0.03 to
+0.07 ns earlier, so the skew grew to 0.746 ns: the routed drift of design review row 24, which no flow stage
+balances yet. The latest sink, ``u_lane3/partial_sum[4][10]``, is behind the
+fit gate.
+
+.. image:: images/r10_routed.png
+
+Global routing's congestion (same colour scale as r08's):
+
+.. image:: images/r10_congestion.png
+
+Figures before and after
+------------------------
+
+======================= ==================== ==================== ====================
+Figure (sign-off)       r07                  r08                  r10
+======================= ==================== ==================== ====================
+verdict                 OPEN (27 passed)     FAIL (26 passed)     FAIL (25 passed) 
+synthesized cells       85,849               85,849               77,637     
+placed cells            n/a                  115,463              107,117     
+func setup at ss (ns)   +0.446               +0.118               +1.122
+func hold ss/tt/ff (ns) +0.397/+0.213/+0.118 +0.422/+0.223/+0.129 +0.559/+0.275/+0.149
+shift hold ss/tt/ff     +0.397/+0.028/-0.109 +0.422/+0.223/+0.149 +0.345/+0.208/+0.104
+slew pins at ss         91                   53                   17
+capacitance pins at ss  6                    0                    0
+clock-pin slew at tt    pass                 1 pin, 295 ps        pass, 103 ps     
+shift port skew at ss   pass                 2.240 ns             0.326 ns (pass)  
+insertion at ss (ns)    4.192 to 5.191       4.081 to 4.988       4.239 to 4.985
+skew at ss (ns)         0.999                0.907                0.746
+======================= ==================== ==================== ====================
+
+Next
+----
+
+- The trunk nets' slew: a repeater at a fixed spacing on every trunk wire,
+  counted in the stage budget, or a wider rule; each repeater adds a stage
+  to the branch behind it.
+- A third extraction after the last timing round, or a last round that
+  only splits, so that no repeater of the last round goes unjudged.
+- Branch balancing on the routed extraction as a flow stage (design review
+  row 24).
+- The clock window needs about 1.2 ns more at the latest sink than the
+  present structure gives with the correlation unit 2 to 2.7 mm from the
+  root; the next lever is the placement of that unit (a region nearer the
+  root), since moving the root toward it was slower in the trials above.
+- Run the committed grid fix (the scan clock trunk's supply pins tied at
+  the tree stage) in the next clean run.

@@ -8,7 +8,7 @@ update, finds 3x3 clusters and sends 64-bit cluster records to the readout
 serializer. It is one flat sky130hd hard block with eight SRAM macros, timed
 at 80 MHz at ss_100C_1v60 with hold at ff_n40C_1v95.
 
-![routed layout, run r08](runs/images/r08_routed.png)
+![routed layout, run r10](runs/images/r10_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with the tests that cover them
@@ -17,62 +17,62 @@ The integration notes for the chip are in `doc/integration.rst`.
 
 ## Status
 
-Run r08 (`runs/r08_rebuild.rst`) is the latest full pass: the whole flow
-from an empty build folder, base flow at commit 42cf40e and ECO stage at
-0e134d4 (`make signoff JOBS=14` in a fresh clone, stopped once to take up
-the new ECO recipe and once to set `signoff/pending` from sign-off's
-parasitics, slack and electrical checks; design plan, Closure on the routed
-database). Its full sign-off ended **SIGNOFF FAIL** with 26 checks passed:
-slack passes in func and shift mode at ss, tt and ff (func setup +0.118 ns
-at ss, on an SRAM read path, an estimate), and routing, DRC, LVS, antenna,
-IR and the die-area goal pass. Electrical is open (53 slew pins at ss, in
-pending); clocks failed on two items that were not in pending, one clock
-pin at 295 ps at tt and one shift-mode port register 2.24 ns from the
-others' mean, both now listed. The clock insertion (4.08 to 4.99 ns) and
-skew (0.91 ns) miss their targets. The block is **not signed off**. Every
-figure below names the run and commit behind it. Figures on SRAM paths rest
-on the typical-only SRAM views, so they are estimates.
+The block is **not signed off**, and release 1.0 has not been made: no run
+has yet been the clean run (one `make signoff` from a fresh clone with an
+empty build folder) that the release needs.
+
+Run r10 (`runs/r10_abc_clock.rst`) is the latest full pass and the first
+routed build of ABC's netlist with the new core clock distribution (design
+plan, Clock trunk). It started as the clean run at commit 82a2753, stopped
+in global routing on a dont_touch scan clock net, went on from its own
+placement at 15a04db and again from the ECO stage at 4e75853; synthesis,
+floorplan and placement are those of a clean run. Its full sign-off ended
+**SIGNOFF FAIL** with 25 checks passed; failed: grid, ir, electrical.
+Slack passes in func and shift mode at ss, tt and ff (func setup +1.122 ns
+at ss, r08: +0.118), and clocks (r08: two items failed), routing, DRC, LVS,
+antenna, the gate-level bench and equivalence pass. Electrical fails on 17
+slew pins at ss: nine on the correlation, west and fit trunk nets, eight on
+data nets that the ECO's last timing round split or added. Grid fails, and
+IR could not run, because the three scan clock trunk cells are on no supply
+net; the fix (their supply pins tied at the tree stage, and every
+dont_touch flag cleared before the ECO's last supply connection) is
+committed and has not run in a full pass. The core clock arrives at 4.239
+to 4.985 ns at ss with 0.746 ns of skew, against 3.0 to 3.8 ns and 0.6 ns.
+Own checks: 9 of 11 pass; clock_insertion is open and clock_skew failed.
+Every figure below names the run and commit behind it. Figures on SRAM
+paths rest on the typical-only SRAM views, so they are estimates.
 
 The RTL is frozen at commit 35e2ad2 (`doc/plan.rst`, RTL freeze and die
-area), and the outline is fixed with it. The flow now synthesizes with
-ABC's mapping (commit 9c41745, `runs/r08_mapping.rst`), which no routed
-run has used yet; run r08 is routed with the earlier `-noabc` netlist. A
-new core clock distribution (design plan, Clock trunk: the gates beside the
-root mux, one trunk wire per branch, seven cells from the pin to the latest
-sink) is in the flow's clock scripts. On run r08's placement it gives every
-core sink 3.343 to 3.658 ns at ss with 0.315 ns of skew at the clock-tree
-stage, by placement estimate (`runs/r08c_clock_trial.rst`); it has not been
-routed. Its first stage budget, which a third review found too optimistic
-(design review, rows 15 to 25), was rewritten from the placed figures.
+area), and the outline is fixed with it.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
 | Event time at most 800 core cycles | 480 cycles (`FIGURE event_cycles`) | bench workload, 35e2ad2 |
-| About 38,000 placed cells | not met: 85,849 synthesized cells with `-noabc` and 115,463 placed on the final database with taps and diodes (r08); 77,637 synthesized and 90,035 placed without taps with ABC's mapping, which the flow now uses (r08m); the plan's estimate is corrected to the measured count (design plan, Throughput) | sign-off placement figure, r08, 0e134d4; r08m, 9c41745 |
+| About 38,000 placed cells | not met: 77,637 synthesized with ABC's mapping and 107,117 placed on the final database with taps, diodes and repair cells (r08 with `-noabc`: 85,849 and 115,463); the plan's estimate is corrected to the measured count (design plan, Throughput) | sign-off figures, r10, 4e75853 |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
-| Outline fixed at RTL freeze, die area at most 5,832,000 um2, 45 to 47% utilization | 2957.34 x 1972.00 um die (5,831,874 um2, sign-off's goals check passes), 46.0% at the floorplan (45.5% with ABC's netlist) | r08, 0e134d4; r08m |
-| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.081 to 4.988 ns on the routed ECO database (2.251 to 2.741 at tt, 1.493 to 1.823 at ff; r07: 4.192 to 5.191) | clock report with sign-off's extraction, r08, 0e134d4 |
-| Skew within 0.6 ns | not met: 0.907 ns at ss (0.490 at tt, 0.330 at ff; r07: 0.999) | same |
+| Outline fixed at RTL freeze, die area at most 5,832,000 um2, 45 to 47% utilization | 2957.34 x 1972.00 um die (5,831,874 um2, sign-off's goals check passes), 45.5% at the floorplan | r10, 4e75853 |
+| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.239 to 4.985 ns on the routed ECO database (2.337 to 2.792 at tt, 1.557 to 1.880 at ff; r08: 4.081 to 4.988); 4.292 to 4.541 ns at the tree stage | clock report with sign-off's extraction, r10, 4e75853 |
+| Skew within 0.6 ns | not met: 0.746 ns at ss (0.456 at tt, 0.323 at ff; r08: 0.907); 0.268 ns at the tree stage | same |
 | At least 60% of core flops behind the regional gates | 88.0% (13,407 of 15,240 core_clk registers) | same |
-| Every regional gate enable meets setup at ss with OCV, with no exception | met: +7.680 ns (cluster), +7.207 ns (correlation), +7.572 ns (fit), each a core_clk path (own check gate_enable) | same |
-| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | met: setup +0.118 ns at ss (TNS 0; an SRAM read path, estimate), +2.629 at tt, +3.639 at ff; hold +0.422 ns at ss, +0.223 at tt, +0.129 at ff | sign-off on the ECO 6_final, r08, 0e134d4 |
-| Setup and hold in shift mode | met: setup +6.934 ns at ss, +9.573 at tt, +10.655 at ff; hold +0.422, +0.223, +0.149 (r07: -0.109 at ff) | same |
-| Slew, capacitance and fanout within limits | not met: 53 pins over 0.75 ns at ss (1 at tt, none at ff; r07: 91), worst scan_out[1] at 1.130 ns, long routed nets and eight clock pins of the west tap's tree (pending); capacitance and fanout pass (r07: 6 capacitance pins) | same |
-| Clock-pin slew at most 150 ps at tt | not met: one pin, u_readout/done_pointer[3] at 295 ps (pending; r07: pass) | same |
-| Port-register skew in shift mode | not met: u_rx0/entry[0][34] 2.240 ns from the port registers' mean at ss, limit 1.2 ns (pending; r07: pass) | same |
+| Every regional gate enable meets setup at ss with OCV, with no exception | met: +7.017 ns (cluster), +6.934 ns (correlation), +7.039 ns (fit), each a core_clk path (own check gate_enable) | same |
+| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | met: setup +1.122 ns at ss, +3.287 at tt, +4.116 at ff (an SRAM read path at tt and ff, estimates); hold +0.559 ns at ss, +0.275 at tt, +0.149 at ff | sign-off on the ECO 6_final, r10, 4e75853 |
+| Setup and hold in shift mode | met: setup +7.024 ns at ss, +9.680 at tt, +10.735 at ff; hold +0.345, +0.208, +0.104 | same |
+| Slew, capacitance and fanout within limits | not met: 17 pins over 0.75 ns at ss (r08: 53), worst `clk_trunk_corr_repeater/A` at 0.890 ns; capacitance and fanout pass | same |
+| Clock-pin slew at most 150 ps at tt, shift-mode port-register skew | met: sign-off's clocks check passes all 16 items (r08: the ro-tree pin at 295 ps and the shift port skew of 2.240 ns failed) | same |
 | Antenna | pass | same |
-| Macros, placement, crossings, equivalence, RTL, grid, constraints, exceptions, SDC, routing, DRC, LVS | pass: DRC 0 (sign-off notes that density was not checked), LVS clean | same |
-| Power on the workload | 140.4 mW, an estimate: the SRAMs count only what their Liberty states, and the activity comes from a run without cell delays | same |
+| Supply pins on their nets (grid) | not met: 12 supply pins of the three scan clock trunk cells on no net; fix committed, not run | same |
+| Macros, placement, crossings, equivalence, RTL, constraints, exceptions, SDC, routing, DRC, LVS | pass: DRC 0 (sign-off notes that density was not checked), LVS clean | same |
+| Power on the workload | 138.6 mW, an estimate: the SRAMs count only what their Liberty states, and the activity comes from a run without cell delays | same |
 | Gate-level bench on the final netlist | pass (gatesim, 22 of 22) | same |
-| Static IR drop within 3% per rail | 0.32% (5.8 mV), fed only at the met5 strap ends | same |
-| Global and detailed routing | base route: no overflow, no router marker; the ECO's incremental routes: no router marker, no overflow figure reported | r08, 0e134d4 |
+| Static IR drop within 3% per rail | not measured: sign-off's IR check stopped, since the three scan clock trunk cells are on no supply net (r08: 0.32%) | same |
+| Global and detailed routing | base route: no overflow, no router marker; the ECO's incremental routes: no router marker | r10, 4e75853 |
 | 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | signoff coverage, 0332022 |
 | Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | signoff mutants, 35e2ad2 |
 | Control outputs known after reset | pass | four-state check, 35e2ad2 |
-| Scan shift through all 8 chains | pass on the final ECO database | r08, own checks at be988c8 |
-| Scan capture on the functional clocks, one domain at a time | pass on the final ECO database: every captured bit of the three domains equals the netlist's own functional step (192 flops behind SRAM outputs capture unknown values) | same |
+| Scan shift through all 8 chains | pass on the final ECO database | r10, own checks at 4e75853 |
+| Scan capture on the functional clocks, one domain at a time | pass on the final ECO database: every captured bit of the three domains equals the netlist's own functional step (the 32 flops of `u_formatter/fifo_wdata`, behind SRAM outputs, capture unknown values, which checks nothing about them) | same |
 | Bus of exactly two ungated flops | pass on the final ECO database | same |
-| Hand-off views read back, Liberty held against the block | pass on the final ECO database: all six views read back, models within 3 ps of the block on the compared ports at ss and ff | make views, r08 database, be988c8 |
+| Hand-off views read back, Liberty held against the block | on r08's final database: all six views read back, models within 3 ps of the block on the compared ports at ss and ff; on r10's database not yet | make views, r08 database, be988c8 |
 
 ## Tools
 
@@ -99,6 +99,8 @@ does not pass stand in `signoff/pending`.
                       # runs/signoff.csv), the project's own checks and the
                       # hand-off views
     make own-checks   # the own checks alone, on the routed database
+    make clock-report # core clock arrivals by corner and by branch, on the
+                      # routed database with sign-off's extraction
     make views        # hand-off views of the routed block in build/views
                       # (GDS, LEF, netlists, SPEF, Liberty, SDC), each read
                       # back, the Liberty models held against the block
