@@ -155,10 +155,10 @@ reads the typical SRAM model at all three corners for the SRAM clock pins.
      - 0.323
      -
 
-The Liberty views of run r08 give the insertion of each clock at ss (views
-without OCV derate, on the views' own max extraction): ``core_clk`` 3.835 to
-4.700 ns, ``rx_clk`` 2.016 to 2.136 ns, ``ro_clk`` 1.384 to 2.494 ns, and
-``core_clk`` 1.406 to 1.720 ns at ff. The table above is the clock report's,
+The Liberty views of run r10 give the insertion of each clock at ss (views
+without OCV derate, on the views' own max extraction): ``core_clk`` 3.985 to
+4.698 ns, ``rx_clk`` 1.974 to 2.089 ns, ``ro_clk`` 1.336 to 2.532 ns, and
+``core_clk`` 1.467 to 1.775 ns at ff. The table above is the clock report's,
 with sign-off's extraction and the 5% late derate, so it reads later.
 
 The chip's tree must treat each ``core_clk`` pin as a sink whose registers are

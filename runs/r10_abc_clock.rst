@@ -174,6 +174,11 @@ The own checks ran 9 of 11 passing: scan shift (241 s), scan capture
 at the floorplan), bus latency and IR feed points pass; clock_insertion is
 open as pending says, and clock_skew fails at 0.746 ns with no pending row.
 
+``make views`` on the same database built and read back all six views
+(77 s for the checks); the Liberty models matched the block within 3 ps on
+the compared ports at ss and ff, and give ``core_clk`` an insertion of
+3.985 to 4.698 ns at ss and 1.467 to 1.775 ns at ff (no OCV derate).
+
 Core clock by branch
 --------------------
 

@@ -72,7 +72,7 @@ area), and the outline is fixed with it.
 | Scan shift through all 8 chains | pass on the final ECO database | r10, own checks at 4e75853 |
 | Scan capture on the functional clocks, one domain at a time | pass on the final ECO database: every captured bit of the three domains equals the netlist's own functional step (the 32 flops of `u_formatter/fifo_wdata`, behind SRAM outputs, capture unknown values, which checks nothing about them) | same |
 | Bus of exactly two ungated flops | pass on the final ECO database | same |
-| Hand-off views read back, Liberty held against the block | on r08's final database: all six views read back, models within 3 ps of the block on the compared ports at ss and ff; on r10's database not yet | make views, r08 database, be988c8 |
+| Hand-off views read back, Liberty held against the block | pass on the final ECO database: all six views read back, models within 3 ps of the block on the compared ports at ss and ff | make views, r10, 4e75853 |
 
 ## Tools
 
