@@ -312,8 +312,9 @@ strap ends adds to it, so the chip's budget must leave this 3% to the block.
      - Value
    * - Worst static drop, each rail
      - not measured in run r10 (sign-off's IR check stopped on three cells
-       with no supply net, see `Open items`_); 0.32% (5.8 mV) in run r08,
-       against 3%
+       with no supply net, see `Open items`_); 0.316% (5.68 mV) on a copy of
+       r10's database with those cells connected, 0.32% in run r08, against
+       3%
    * - Power on the bench workload
      - 138.6 mW, an estimate (the SRAMs count only what their Liberty
        states, and the activity comes from a run without cell delays)
@@ -516,8 +517,8 @@ FAIL with 25 checks passed: electrical and grid failing, and IR not run.
        no supply net in the database, so the grid check fails and the IR
        check could not run
      - every cell on ``VDD`` and ``VSS``
-     - None once fixed; the fix is in the flow and has not run in a full
-       pass.
+     - None once fixed; the fix is in the flow, and grid and IR pass with
+       it on a copy of r10's database, not yet in a full pass.
    * - Cell count
      - 107,117 placed cells with taps and diodes (77,637 synthesized)
      - about 38,000

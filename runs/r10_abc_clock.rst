@@ -179,6 +179,25 @@ open as pending says, and clock_skew fails at 0.746 ns with no pending row.
 the compared ports at ss and ff, and give ``core_clk`` an insertion of
 3.985 to 4.698 ns at ss and 1.467 to 1.775 ns at ff (no OCV derate).
 
+Supply fix on a copy (trial r10s)
+---------------------------------
+
+The ECO's finish session now clears every dont_touch flag before its
+supply connection (commit 0345a10's ``flow/eco_finish.tcl``; the tree stage
+also ties the trunk cells' supply pins before setting the flag, which only
+a new tree stage runs). On a copy of r10's build folder, that session was
+run alone on r10's last timing round (``6_0_eco_timing2.odb``), then the
+flow's final report and GDS steps, then sign-off's grid and IR checks only
+(``signoff run --only grid,ir``)::
+
+    [INFO FLW-1015] dont_touch cleared on 3 cells before the supply connection.
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  ir           2 of 2 items passed, 428 s
+
+The worst static drop is 0.316% (5.68 mV) on VSS and 0.309% on VDD, at
+``u_hist2``. The other checks were not run on that copy, whose antenna
+rounds and fill were made again.
+
 Core clock by branch
 --------------------
 

@@ -36,7 +36,8 @@ data nets that the ECO's last timing round split or added. Grid fails, and
 IR could not run, because the three scan clock trunk cells are on no supply
 net; the fix (their supply pins tied at the tree stage, and every
 dont_touch flag cleared before the ECO's last supply connection) is
-committed and has not run in a full pass. The core clock arrives at 4.239
+committed, and grid and IR pass with it on a copy of r10's database whose
+ECO finish was run again (trial r10s), though not yet in a full pass. The core clock arrives at 4.239
 to 4.985 ns at ss with 0.746 ns of skew, against 3.0 to 3.8 ns and 0.6 ns.
 Own checks: 9 of 11 pass; clock_insertion is open and clock_skew failed.
 Every figure below names the run and commit behind it. Figures on SRAM
@@ -60,11 +61,11 @@ area), and the outline is fixed with it.
 | Slew, capacitance and fanout within limits | not met: 17 pins over 0.75 ns at ss (r08: 53), worst `clk_trunk_corr_repeater/A` at 0.890 ns; capacitance and fanout pass | same |
 | Clock-pin slew at most 150 ps at tt, shift-mode port-register skew | met: sign-off's clocks check passes all 16 items (r08: the ro-tree pin at 295 ps and the shift port skew of 2.240 ns failed) | same |
 | Antenna | pass | same |
-| Supply pins on their nets (grid) | not met: 12 supply pins of the three scan clock trunk cells on no net; fix committed, not run | same |
+| Supply pins on their nets (grid) | not met in r10: 12 supply pins of the three scan clock trunk cells on no net; with the committed fix, the ECO's finish run again on a copy of r10 passes grid (trial r10s) | same |
 | Macros, placement, crossings, equivalence, RTL, constraints, exceptions, SDC, routing, DRC, LVS | pass: DRC 0 (sign-off notes that density was not checked), LVS clean | same |
 | Power on the workload | 138.6 mW, an estimate: the SRAMs count only what their Liberty states, and the activity comes from a run without cell delays | same |
 | Gate-level bench on the final netlist | pass (gatesim, 22 of 22) | same |
-| Static IR drop within 3% per rail | not measured: sign-off's IR check stopped, since the three scan clock trunk cells are on no supply net (r08: 0.32%) | same |
+| Static IR drop within 3% per rail | not measured in r10: sign-off's IR check stopped, since the three scan clock trunk cells are on no supply net; 0.316% (5.68 mV) on the fixed copy (trial r10s; r08: 0.32%), fed only at the met5 strap ends | same |
 | Global and detailed routing | base route: no overflow, no router marker; the ECO's incremental routes: no router marker | r10, 4e75853 |
 | 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | signoff coverage, 0332022 |
 | Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | signoff mutants, 35e2ad2 |
@@ -108,9 +109,10 @@ does not pass stand in `signoff/pending`.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 CI runs its function checks and its flow side by side. Its last rehearsal
-on a clean clone with an empty HOME (commit bc1877c, an otherwise idle
-machine) passed in 948 s (16 minutes), against a 20-minute aim: global
-placement took 9.4 minutes of the flow side. Build output goes to
+on a clean clone with an empty HOME (commit 3a34771, while the machine also
+ran two ECO and sign-off jobs) passed in 1,106 s (18 minutes), against a
+20-minute aim; on an otherwise idle machine (commit bc1877c) it took 948 s,
+of which global placement took 9.4 minutes of the flow side. Build output goes to
 `build/`, which may be a link to a cache folder.
 
 `make signoff` passes only if sign-off ends in SIGNOFF PASS or SIGNOFF OPEN
