@@ -7,7 +7,9 @@ on 14 threads, on r05's final database; r08 rebuilt everything, routing
 and ECO on 14 threads; r08m is r08's synthesis trial with ABC's mapping,
 on 4 threads; r08c the new clock scripts on r08's placement, on 4 threads;
 r09 the first build of ABC's netlist with them, stopped in global routing;
-r10 the same build with the tree's fixes, routing and ECO on 14 threads).
+r10 the same build with the tree's fixes, routing and ECO on 14 threads;
+r10s r10's ECO finish run again on a copy, for sign-off's grid and IR
+checks only).
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c and r09 its estimates with the built tree. For r04 to r08 and r10 they are sign-off's, in func mode on its own
@@ -33,4 +35,5 @@ r08m  9c41745 6     detailed placement +1.87    0        +0.06    not run   n/a 
 r08c  330e552 6     clock tree         +1.41    0        +0.10    not run   n/a   5.728            ``r08c_clock_trial.rst``
 r09   45902de 6     global route       +1.61    0        +0.09    not run   n/a   5.728            ``r10_abc_clock.rst``
 r10   4e75853 6     GDS (ECO)          +1.12    0        +0.15    0 / n/r   0     5.728            ``r10_abc_clock.rst``
+r10s  3a34771 6     GDS (ECO finish)   n/r      n/r      n/r      n/r       0     5.728            ``r10_abc_clock.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

@@ -183,7 +183,7 @@ Supply fix on a copy (trial r10s)
 ---------------------------------
 
 The ECO's finish session now clears every dont_touch flag before its
-supply connection (commit 0345a10's ``flow/eco_finish.tcl``; the tree stage
+supply connection (commit 3a34771's ``flow/eco_finish.tcl``; the tree stage
 also ties the trunk cells' supply pins before setting the flag, which only
 a new tree stage runs). On a copy of r10's build folder, that session was
 run alone on r10's last timing round (``6_0_eco_timing2.odb``), then the
