@@ -35,5 +35,5 @@ r08m  9c41745 6     detailed placement +1.87    0        +0.06    not run   n/a 
 r08c  330e552 6     clock tree         +1.41    0        +0.10    not run   n/a   5.728            ``r08c_clock_trial.rst``
 r09   45902de 6     global route       +1.61    0        +0.09    not run   n/a   5.728            ``r10_abc_clock.rst``
 r10   4e75853 6     GDS (ECO)          +1.12    0        +0.15    0 / n/r   0     5.728            ``r10_abc_clock.rst``
-r10s  3a34771 6     GDS (ECO finish)   n/r      n/r      n/r      n/r       0     5.728            ``r10_abc_clock.rst``
+r10s  3a34771 6     GDS (ECO finish)   n/r      n/r      n/r      n/r       n/r   5.728            ``r10_abc_clock.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================
