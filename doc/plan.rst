@@ -545,8 +545,24 @@ branches:
 - two bus taps, for the north and south stages in the bus column
 
 The register that drives each gate's enable stands beside its gate. A
-trunk wire over 2,500 um (the west tap's) takes a clkbuf_16 two thirds of
-the way.
+trunk whose farthest load lies over 1,000 um from its inverter takes a
+hub clkbuf_16 at the centre of its loads, which drives them, and clkbuf_16
+repeaters evenly between inverter and hub, no two stages over 1,000 um
+apart; a load still over 700 um from the hub takes a repeater halfway to
+it. Routed, the trunk wires slew far more than their placement estimate:
+in run r10 the correlation trunk's 2.0 mm to its one repeater (then placed
+two thirds of the way to the farthest load) reached 0.89 ns at ss against
+an estimate of 0.48 ns, the west and fit trunks 0.78 and 0.77 ns, and the
+correlation repeater's spread to top cells up to 1.0 mm away 0.77 ns,
+against the 0.75 ns limit. On r10's placement (trial g at the tree stage)
+the rule puts three stages on the correlation and west trunks, two on the
+cluster and middle trunks and one on the fit trunk, and none on the east
+and bus trunks; the latest sink moves from 4.592 to 4.956 ns at ss on the
+placement estimate before balancing, and the balanced sinks span 4.656 to
+4.926 ns (4.292 to 4.541 ns before). A spacing of 800 um (trial h) put the
+latest sink at 5.177 ns. A first ECO that put repeaters on the balanced
+trunks made the correlation gate's sinks 0.4 ns later (run r06), so the
+stages are placed before the branches are balanced.
 Trunk wires take the ``clock_trunk`` rule (met3 and met4 at double width
 and spacing).
 
@@ -816,9 +832,12 @@ not see the routed wire's resistance. In run r08, 41 pins of data nets
 stayed over the 0.75 ns limit at ss that way, most of them far loads of
 long nets (eight antenna diodes at 0.99 ns on one net behind a buf_12). So
 each round then takes every non-clock net with a pin over 0.62 ns on the
-extraction and puts a buf_8 halfway to the centre of its far loads (those
-at least half as far from the driver as the farthest), which then drives
-them. On the second timing round's database of run r08, a third func
+extraction and puts a buf_8 on the way to the centre of its far loads
+(those at least half as far from the driver as the farthest), which then
+drives them: halfway, but at most 250 um from the driver. In run r10 the
+halfway rule left two scan flops of the correlation unit driving 430 um to
+their repeater, which slewed 0.80 to 0.85 ns at ss once routed; the buf_8
+drives the longer rest with a steeper edge than a flop does. On the second timing round's database of run r08, a third func
 round split 619 nets this way with no change of slack on the estimates,
 and left one data net of nine pins at 0.80 ns once routed and extracted. A
 fourth, shift round left one pin at 0.79 ns, the input of one of its own

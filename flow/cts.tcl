@@ -389,32 +389,66 @@ foreach branch [lsort [array names tree_root]] {
 }
 
 # LONG TRUNKS
-# A trunk wire over 2,500 um (the west hub's, 3.0 mm on the r08 placement)
-# slews past the 0.75 ns limit at ss from one clkinv_16, so it takes a
-# clkbuf_16 two thirds of the way to its farthest load. At the middle, the
-# repeater drove its half and the spread to the top cells with a 0.79 ns
-# edge.
+# Routed, a trunk wire slews far more than its placement estimate says: in
+# run r10 the correlation trunk's 2.0 mm to its one repeater reached
+# 0.89 ns at ss (estimate 0.48 ns), that repeater's spread to top cells up
+# to 1.0 mm away 0.77 ns, the west trunk 0.78 ns and the fit trunk's
+# 1.3 mm 0.77 ns, against 0.75 ns; the routed trunks carry pin stubs on
+# met1 and met2 and detours. So a trunk whose farthest load lies over
+# TRUNK_SPACING from its inverter takes a hub clkbuf_16 at the centre of
+# its loads, which drives them, and clkbuf_16 repeaters evenly between
+# inverter and hub, no two stages over TRUNK_SPACING apart. A load still
+# over TRUNK_SPREAD from the hub takes a repeater halfway to it. The stages
+# are in place before the branches are balanced (post_cts.tcl); a first
+# ECO that put repeaters on balanced trunks made the correlation gate's
+# sinks 0.4 ns later (run r06).
+set TRUNK_SPACING 1000
+set TRUNK_SPREAD 700
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
 foreach branch [lsort [array names tree_root]] {
   set driver [$block findInst clk_trunk_$branch]
   set net [[$driver findITerm Y] getNet]
-  lassign [location $driver] x0 y0
+  set origin [location $driver]
   set far 0
   set loads {}
+  set sx 0.0
+  set sy 0.0
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
-    lappend loads $pin
-    lassign [location [$pin getInst]] x y
-    if {abs($x - $x0) + abs($y - $y0) > $far} {
-      set far [expr {abs($x - $x0) + abs($y - $y0)}]
-      set end_x $x
-      set end_y $y
+    set at [location [$pin getInst]]
+    lappend loads [list $pin $at]
+    set far [expr {max($far, [distance $origin $at])}]
+    set sx [expr {$sx + [lindex $at 0]}]
+    set sy [expr {$sy + [lindex $at 1]}]
+  }
+  if {$far <= $TRUNK_SPACING} continue
+  set centre [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
+  lassign $origin x0 y0
+  lassign $centre cx cy
+  set steps [expr {int(ceil([distance $origin $centre] / double($TRUNK_SPACING)))}]
+  set feed $net
+  for {set step 1} {$step < $steps} {incr step} {
+    set share [expr {double($step) / $steps}]
+    set feed [add_clock_cell clk_trunk_${branch}_${step}_repeater clkbuf_16 \
+      [expr {$x0 + ($cx - $x0) * $share}] [expr {$y0 + ($cy - $y0) * $share}] $feed]
+  }
+  set hub [add_clock_cell clk_trunk_${branch}_repeater clkbuf_16 $cx $cy $feed]
+  set spread 0
+  foreach load $loads {
+    lassign $load pin at
+    if {[distance $centre $at] > $TRUNK_SPREAD} {
+      incr spread
+      set pin_net [add_clock_cell clk_trunk_${branch}_far${spread}_repeater clkbuf_16 \
+        [expr {($cx + [lindex $at 0]) / 2}] [expr {($cy + [lindex $at 1]) / 2}] $hub]
+      move_loads [list $pin] $pin_net
+    } else {
+      move_loads [list $pin] $hub
     }
   }
-  if {$far <= 2500} continue
-  set repeated [add_clock_cell clk_trunk_${branch}_repeater clkbuf_16 \
-    [expr {$x0 + ($end_x - $x0) * 2 / 3.0}] [expr {$y0 + ($end_y - $y0) * 2 / 3.0}] $net]
-  move_loads $loads $repeated
-  utl::info FLW 939 [format "clk_trunk_%s: %.0f um, repeater two thirds of the way." $branch $far]
+  utl::info FLW 939 [format "clk_trunk_%s: farthest load %.0f um, %d repeaters to a hub at the loads' centre (%.0f um), %d beyond it." \
+    $branch $far [expr {$steps - 1}] [distance $origin $centre] $spread]
 }
 
 # RX AND RO ROOTS

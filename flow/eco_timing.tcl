@@ -164,9 +164,15 @@ repair_electrical
 # limit, and then judges it on its own Steiner estimate, which does not see
 # the routed wire's resistance (run r08: 41 data-net pins left over the
 # limit at ss). Each non-clock net with a pin still over the tightened limit
-# on the extraction gets a repeater halfway to the centroid of its far
-# loads, which then drives those loads.
+# on the extraction gets a repeater on the way to the centroid of its far
+# loads, which then drives those loads: halfway, but at most SPLIT_REACH
+# from the driver. In run r10 a repeater halfway along a 0.9 mm net left
+# the driver (a scan flop of the correlation unit) 430 um of wire, which
+# slewed 0.80 to 0.85 ns at ss once routed, after the last round; a buf_8
+# drives the longer rest of the wire with a steeper edge than the driver
+# does.
 set ::SPLIT_SLEW_LIMIT 0.62
+set ::SPLIT_REACH 250
 
 proc slow_pins {limit} {
   set_max_transition $limit [current_design]
@@ -229,8 +235,15 @@ proc split_net {net index} {
     }
   }
   set count [llength $far]
-  set x [expr {($dx + $sx / $count) / 2.0 / $dbu}]
-  set y [expr {($dy + $sy / $count) / 2.0 / $dbu}]
+  set cx [expr {$sx / $count}]
+  set cy [expr {$sy / $count}]
+  set reach [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  set share 0.5
+  if {$reach > 0} {
+    set share [expr {min(0.5, $::SPLIT_REACH * $dbu / $reach)}]
+  }
+  set x [expr {($dx + ($cx - $dx) * $share) / $dbu}]
+  set y [expr {($dy + ($cy - $dy) * $share) / $dbu}]
   set name slew_split_$::env(ONYX_TIMING_MODE)_$index
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [concat [get_pins -quiet $far] [get_ports -quiet $far]] \
     -location [list $x $y] -buffer_name $name -net_name ${name}_net

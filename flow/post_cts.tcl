@@ -220,8 +220,8 @@ read_sdc $::env(ONYX_SDC_FILE)
 estimate_parasitics -placement
 
 # LONG CLOCK WIRES
-# cts.tcl puts a repeater in every trunk wire over 2,500 um, so this finds
-# the few other clock wires that long. A repeater costs a stage.
+# cts.tcl repeats every trunk wire at 1,000 um at most, so this finds the
+# few other clock wires over 2,500 um. A repeater costs a stage.
 repair_clock_nets -max_wire_length 2500
 estimate_parasitics -placement
 
