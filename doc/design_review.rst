@@ -162,7 +162,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - clock report at the clock-tree stage on the placed database
      - trial r08c (tree stage, placement estimate): 3.343 to 3.658 ns at
        ss with the levels sized with their wire. Run r10 (ABC's netlist):
-       4.292 to 4.541 ns at the tree stage, 4.239 to 4.985 ns routed; open
+       4.292 to 4.541 ns at the tree stage, 4.239 to 4.985 ns routed. Run
+       r11 (trunk repeaters): 4.656 to 4.926 ns at the tree stage, 4.493 to
+       5.273 ns routed; open
    * - 16
      - Top-level tree nets (correlation 0.95 pF, fit 1.23 pF) slew 0.98 and
        1.26 ns at ss against 0.75 ns, and the leaf clock pins see 0.19 ns at
@@ -173,7 +175,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - sign-off's clocks and electrical checks; ``report_check_types
        -max_slew`` at the clock-tree stage
      - run r10: the trunk nets into the correlation and fit top cells slew
-       0.77 ns at ss; no leaf clock pin over the limit at tt; open
+       0.77 ns at ss. Run r11 (trunk repeaters at 1,000 um): no clock pin
+       in sign-off's electrical check, no leaf clock pin over the limit at
+       tt (101 ps); closed in r11
    * - 17
      - One side buffer drives the correlation unit's seven SRAM clock pins
        (port 1 of the five history SRAMs, port 0 of ``u_derand`` and
@@ -185,19 +189,21 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        its own with an end cell near it (``flow/cts.tcl``).
      - clock report (SRAM sinks), sign-off's electrical check
      - trial r08c: SRAM and far-sink branches at 3.35 to 3.55 ns at ss.
-       Run r10: 4.344 to 4.852 ns at ss routed, no SRAM clock pin over the
-       slew limit
+       Run r10: 4.344 to 4.852 ns at ss routed. Run r11: 4.493 to 5.043 ns
+       at ss routed, no SRAM clock pin over the slew limit
    * - 18
      - Single trunk wires of 2.2 to 2.5 mm reach 0.65 to 0.80 ns of slew at ss
        with a clkinv_16 (1.0 ns with r05's 953 um on met1 and met2), and the
        plan allows them no repeater.
      - breaks the slew limits
-     - Open. Trunk wires longer than about 2 mm take a repeater counted in
-       the budget; the ECO's reroute to met3 and met4 (Closure on the routed
+     - Trunk wires take a hub at the centre of their loads and repeaters
+       at 1,000 um at most, counted in the budget (``flow/cts.tcl``, LONG
+       TRUNKS); the ECO's reroute to met3 and met4 (Closure on the routed
        database) removes the met1 and met2 share.
      - sign-off's clocks check on the routed database
-     - fails in run r10: 0.890 ns at the correlation trunk's repeater, 0.777
-       ns at the west trunk's, at ss
+     - failed in run r10: 0.890 ns at the correlation trunk's repeater,
+       0.777 ns at the west trunk's, at ss; passes in run r11 (no trunk pin
+       over 0.75 ns at ss)
    * - 19
      - Delay cells scale from ss to ff by 0.36 to 0.39, loaded clock
        inverters by 0.41 to 0.49 and wires not at all, so branches padded
@@ -207,16 +213,14 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - The flow's hold repair and the ECO timing rounds repair hold at ff in
        both modes; the budget must list ff insertion by branch.
      - sign-off's slack check at ff, both modes
-     - run r10: hold at ff +0.149 ns in func mode and +0.104 ns in shift
-       mode
+     - run r11: hold at ff +0.150 ns in func mode and in shift mode
    * - 20
      - A clkbuf_1 padding cell driving a trunk clkinv_16 slews 0.75 to
        0.79 ns at ss and adds 0.2 ns of duty-cycle distortion.
      - breaks the slew limits
      - No clkbuf_1 as padding (``flow/post_cts.tcl``).
      - sign-off's electrical check
-     - run r10: no clkbuf_1 padding; the clock pins over the slew limit
-       are on trunk nets
+     - run r11: no clkbuf_1 padding, no clock pin over the slew limit
    * - 21
      - Duty-cycle distortion reaches the SRAMs, whose read data follows the
        falling clock edge: 0.08 to 0.69 ns of fall-versus-rise insertion by
@@ -236,15 +240,15 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        ECO's second timing round.
      - sign-off's slack check, shift mode at ff
      - run r10: the domains' mean scan_clk arrivals within 0.05 ns at the
-       tree stage (scan clock trunk and four delay cells); shift hold
-       +0.104 ns at ff
+       tree stage (scan clock trunk and four delay cells); run r11: shift
+       hold +0.150 ns at ff
    * - 23
      - The bus taps carry 192 sinks each (384 bus flops), not 96, and stand
        about 1.03 mm from the pin, not 0.75 mm.
      - note
      - Correct the bus rows of the budget.
      - clock report by branch at the clock-tree stage
-     - budget corrected (192 sinks each); run r10: 4.386 to 4.565 ns at ss
+     - budget corrected (192 sinks each); run r11: 4.626 to 4.838 ns at ss
        routed
    * - 24
      - The routed-drift estimate (0.12 ns) is not calibrated: from r05's tree
@@ -255,8 +259,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - Balance the branches again on the routed extraction as a stage of the
        flow; record each branch's arrival at the tree stage and routed.
      - clock report at the tree stage and on the routed database
-     - confirmed by run r10: skew 0.268 ns at the tree stage, 0.746 ns
-       routed; no routed balancing stage yet; open
+     - confirmed by run r10 (skew 0.268 ns at the tree stage, 0.746 ns
+       routed) and run r11 (0.270 and 0.779 ns); no routed balancing stage
+       yet; open
    * - 25
      - A tree of 20 sinks or fewer whose single top cell is the top inverter
        has an odd number of inversions and clocks its sinks on the wrong
@@ -267,7 +272,7 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - an inversion count on the clock-tree database (a scratch script in
        trial r08c; no project check yet)
      - trial r08c: every sink and gate clock pin sees an even count; run
-       r10: gate-level bench passes on the final netlist (22 of 22)
+       r11: gate-level bench passes on the final netlist (22 of 22)
    * - 26
      - The trigger-primitive bus budgets do not chain between towers: a
        tower may put ``tp_out`` on its pin up to 6.9 ns after its clock

@@ -560,7 +560,9 @@ cluster and middle trunks and one on the fit trunk, and none on the east
 and bus trunks; the latest sink moves from 4.592 to 4.956 ns at ss on the
 placement estimate before balancing, and the balanced sinks span 4.656 to
 4.926 ns (4.292 to 4.541 ns before). A spacing of 800 um (trial h) put the
-latest sink at 5.177 ns. A first ECO that put repeaters on the balanced
+latest sink at 5.177 ns. Routed in run r11, no trunk pin is over the slew
+limit at ss (r10: nine), and the sinks span 4.493 to 5.273 ns at ss (r10:
+4.239 to 4.985 ns), the correlation branch latest. A first ECO that put repeaters on the balanced
 trunks made the correlation gate's sinks 0.4 ns later (run r06), so the
 stages are placed before the branches are balanced.
 Trunk wires take the ``clock_trunk`` rule (met3 and met4 at double width

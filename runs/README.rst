@@ -9,10 +9,13 @@ on 4 threads; r08c the new clock scripts on r08's placement, on 4 threads;
 r09 the first build of ABC's netlist with them, stopped in global routing;
 r10 the same build with the tree's fixes, routing and ECO on 14 threads;
 r10s r10's ECO finish run again on a copy, for sign-off's grid and IR
-checks only).
+checks only; g and h trials of the tree stage on r10's placement, on 4
+threads, g with ee27bfa's tree scripts before that commit, h with its
+spacings at 800 and 600 um; r11 the clean run, routing and ECO on 14
+threads).
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
-reached, and for r08c and r09 its estimates with the built tree. For r04 to r08 and r10 they are sign-off's, in func mode on its own
+reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10 and r11 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
@@ -36,4 +39,7 @@ r08c  330e552 6     clock tree         +1.41    0        +0.10    not run   n/a 
 r09   45902de 6     global route       +1.61    0        +0.09    not run   n/a   5.728            ``r10_abc_clock.rst``
 r10   4e75853 6     GDS (ECO)          +1.12    0        +0.15    0 / n/r   0     5.728            ``r10_abc_clock.rst``
 r10s  3a34771 6     GDS (ECO finish)   n/r      n/r      n/r      n/r       n/r   5.728            ``r10_abc_clock.rst``
+g     ee27bfa 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r11_clean.rst``
+h     ee27bfa 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r11_clean.rst``
+r11   ee27bfa 6     GDS (ECO)          +1.30    0        +0.15    0 / n/r   0     5.728            ``r11_clean.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

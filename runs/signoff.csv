@@ -1,15 +1,15 @@
 name,figure,value
 onyx_clu,bench_event_cycles,480
-onyx_clu,cell_area_um2,1.12358e+06
+onyx_clu,cell_area_um2,1.12362e+06
 onyx_clu,core_area_um2,5.72805e+06
 onyx_clu,die_area_um2,5.83187e+06
-onyx_clu,excepted_endpoints,40056
+onyx_clu,excepted_endpoints,39950
 onyx_clu,exceptions,21
-onyx_clu,hold_slack_ns,0.104414
+onyx_clu,hold_slack_ns,0.149843
 onyx_clu,max_delays_ns,12.5
 onyx_clu,period_ns,12.5
-onyx_clu,power_mw,138.619
-onyx_clu,setup_slack_ns,1.12205
+onyx_clu,power_mw,140.308
+onyx_clu,setup_slack_ns,1.30312
 onyx_clu,synth_cells,77637
-onyx_clu,timed_endpoints,111661
-onyx_clu,wire_length_um,5.49221e+06
+onyx_clu,timed_endpoints,111608
+onyx_clu,wire_length_um,5.49179e+06
