@@ -461,6 +461,13 @@ then ``scan_mode``, pulses one domain's clock once, stops it low, and raises
 captured at a time, so no crossing is exercised at an untimed phase, and the
 clock muxes switch only while both inputs are low.
 
+The stitcher puts each ``scan_in`` port on the first scan pin of its chain
+and each ``scan_out`` port on the last flop's output net; the tree stage
+then gives a port a buf_4 of its own where sign-off would otherwise find it
+on logic with no buffer between (``scan_in`` since run r04; ``scan_out``
+since run r11, where ``scan_out[7]`` shared the net of the ro-domain reset
+synchronizer with an inverter).
+
 Floorplan
 ---------
 
@@ -836,10 +843,16 @@ long nets (eight antenna diodes at 0.99 ns on one net behind a buf_12). So
 each round then takes every non-clock net with a pin over 0.62 ns on the
 extraction and puts a buf_8 on the way to the centre of its far loads
 (those at least half as far from the driver as the farthest), which then
-drives them: halfway, but at most 250 um from the driver. In run r10 the
-halfway rule left two scan flops of the correlation unit driving 430 um to
-their repeater, which slewed 0.80 to 0.85 ns at ss once routed; the buf_8
-drives the longer rest with a steeper edge than a flop does. On the second timing round's database of run r08, a third func
+drives them: halfway, but at most 250 um from the driver, and 10 um clear
+of every macro, moved back toward the driver until it is. In runs r10 and
+r11 a repeater of a correlation flop on the bottom row (below the SRAM
+``u_hist3``) landed on the SRAM and was legalized past its far edge, about
+430 um from the driver, which then slewed 0.75 to 0.85 ns at ss once
+routed; the buf_8 drives the longer rest with a steeper edge than a flop
+does. Each load is looked up by its own name: handed a Tcl list of names,
+``get_pins`` matched none with escaped brackets, so in run r11 41 and 45
+nets of the two rounds were left unsplit and counted as split; a load that
+is not found now stops the round. On the second timing round's database of run r08, a third func
 round split 619 nets this way with no change of slack on the estimates,
 and left one data net of nine pins at 0.80 ns once routed and extracted. A
 fourth, shift round left one pin at 0.79 ns, the input of one of its own

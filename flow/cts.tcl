@@ -78,6 +78,31 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 938 "[$bterm getName]: buffer added for [llength $loads] loads."
 }
 
+# SCAN OUTPUT BUFFERS
+# The stitcher puts each scan_out port on the output net of its chain's
+# last flop, which may also drive logic. Sign-off wants a buffer between a
+# port and logic (run r11: scan_out[7] on the net of the ro-domain reset
+# synchronizer, which also drives an inverter), so such a port takes a
+# buf_4 of its own beside it.
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$loads == 0 && $driver ne "NULL" && [string match *__buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set index [string trim [string range [$bterm getName] 8 end] {[]}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_ports [$bterm getName]] \
+    -buffer_name scan_out_buffer_$index -net_name scan_out_buffer_${index}_net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  utl::info FLW 1022 "[$bterm getName]: buffer added in front of the port ($loads other loads)."
+}
+
 # CLOCK ROOTS
 set core_root [clock_mux_output core_clk]
 set rx_root [clock_mux_output rx_clk]

@@ -33,8 +33,9 @@
 # hold at ff missed by 0.109 ns on 149 rx link reads, since the stage read
 # the func SDC alone. The two modes take a session each, because the port
 # budgets' helper of either SDC works in a session with one mode only.
-# Clock nets are left alone: repair_design and repair_timing take no clock
-# net, and the check after the edits stops the stage if one changed.
+# Clock nets are left alone, but for the func round's balance of the core
+# clock's branches (1a): repair_design and repair_timing take no clock net,
+# and the check after the edits stops the stage if one changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -90,15 +91,42 @@ proc net_pins {net} {
   return [lsort -integer $ids]
 }
 set nets_before [dict create]
-set clocks_before [dict create]
 foreach net [$::block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# 1a. CORE CLOCK BRANCHES ON THE EXTRACTION (func round)
+# The tree stage balances the branches on placement estimates, and routed
+# they drift: in run r10 the fit and west branches came out up to 0.44 ns
+# later than estimated, and the middle and east taps 0.03 to 0.07 ns
+# earlier, so the skew at ss grew from 0.268 to 0.746 ns. On the
+# extraction at ss, a branch that came out late loses delay cells in front
+# of its first cell, and the others are padded up to the latest branch
+# (flow/clock_branches.tcl). The edits touch only the short nets between
+# the root mux and the branches' first cells, which are routed again with
+# the round's other changes; the shift round's extraction then judges them.
+# The step is off unless ONYX_ROUTED_BALANCE is 1: on a copy of run r11
+# (trial r11b) it took the skew at ss from 1.090 to 0.574 ns by its own
+# reckoning, but the routed result was 1.081 ns (r11 without it: 0.779),
+# with the padded cluster branch 0.2 to 0.5 ns later than reckoned.
+if {$::env(ONYX_TIMING_MODE) eq "func" && [info exists ::env(ONYX_ROUTED_BALANCE)] && $::env(ONYX_ROUTED_BALANCE)} {
+  source $::env(ONYX_FLOW)/clock_branches.tcl
+  balance_routed_branches
+  report_figures "after the routed clock balance"
+  if {[info exists ::env(ONYX_BALANCE_TRIAL)]} {
+    exit 0
+  }
+}
+
+# The clock nets after the balance: the repairs below change none.
+set clocks_before [dict create]
+foreach net [$::block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     dict set clocks_before [$net getName] [net_pins $net]
   }
 }
-
-global_route -start_incremental
 
 # 2. SLEW, CAPACITANCE AND FANOUT
 # A net whose pins differ from the extracted database's gets a wire
@@ -242,12 +270,56 @@ proc split_net {net index} {
   if {$reach > 0} {
     set share [expr {min(0.5, $::SPLIT_REACH * $dbu / $reach)}]
   }
-  set x [expr {($dx + ($cx - $dx) * $share) / $dbu}]
-  set y [expr {($dy + ($cy - $dy) * $share) / $dbu}]
+  # A place on an SRAM is legalized past its far edge: in run r11 the
+  # repeater of a correlation flop on the bottom row landed 427 um away,
+  # beyond the SRAM above it, where the 250 um rule had put it on the
+  # SRAM. The place moves back toward the driver until it clears every
+  # macro by 10 um.
+  while 1 {
+    set x [expr {$dx + ($cx - $dx) * $share}]
+    set y [expr {$dy + ($cy - $dy) * $share}]
+    if {$share <= 0 || ![on_macro $x $y [expr {10 * $dbu}]]} break
+    set share [expr {max(0.0, $share - 0.02)}]
+  }
+  set x [expr {$x / $dbu}]
+  set y [expr {$y / $dbu}]
+  # Each load is found by its own name: a Tcl list of names hands get_pins
+  # the escaped brackets of names such as u_config/select\[40\]$_DFF_P_,
+  # which then match nothing (run r11: 41 and 45 nets of the two rounds
+  # were left unsplit, each with an RSZ-3015 warning, and counted as split).
+  set pins {}
+  foreach load $far {
+    set pin [sta::find_pin $load]
+    if {$pin eq "" || $pin eq "NULL"} {
+      set pin [get_ports -quiet $load]
+    }
+    if {$pin eq "" || $pin eq "NULL"} {
+      utl::error FLW 1021 "Slew split of [$net getName]: load $load not found."
+    }
+    lappend pins $pin
+  }
   set name slew_split_$::env(ONYX_TIMING_MODE)_$index
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [concat [get_pins -quiet $far] [get_ports -quiet $far]] \
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
     -location [list $x $y] -buffer_name $name -net_name ${name}_net
   return 1
+}
+
+# Whether a point (in database units) lies within margin of a macro.
+proc on_macro {x y margin} {
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin &&
+        $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+set ::macros {}
+foreach inst [$::block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend ::macros $inst
+  }
 }
 
 proc split_long_nets {} {

@@ -120,7 +120,8 @@ eco_extract = ONYX_EXTRACT_ODB=$(ECO_RESULTS)/$(1).odb \
 # One timing round: the three extractions of $(1) side by side, then
 # flow/eco_timing.tcl in mode $(3), which writes $(2).
 eco_timing_round = flow/stage.sh $(ECO_RESULTS)/$(2).md5 $(ECO_RESULTS)/$(2).odb \
-	  $(ECO_RESULTS)/$(1).odb flow/eco_extract.tcl flow/eco_timing.tcl constraints/shift.sdc $(ECO_COMMON) -- \
+	  $(ECO_RESULTS)/$(1).odb flow/eco_extract.tcl flow/eco_timing.tcl flow/clock_branches.tcl \
+	  constraints/shift.sdc $(ECO_COMMON) -- \
 	  '$(call eco_extract,$(1),slow,max) & slow=$$!; $(call eco_extract,$(1),typ,nom) & typ=$$!; \
 	   $(call eco_extract,$(1),fast,min) & fast=$$!; \
 	   wait $$slow && wait $$typ && wait $$fast && \

@@ -1,68 +1,6 @@
 set block [ord::get_db_block]
 
-proc clock_sinks {net} {
-  set sinks {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    if {[get_property $pin is_register_clock]} {
-      lappend sinks $pin
-    } elseif {[set output [repeater_output $pin]] ne ""} {
-      lappend sinks {*}[clock_sinks $output]
-    }
-  }
-  return $sinks
-}
-
-# The output net of a buffer or inverter, empty for the tree builder's dummy
-# loads and for other cells.
-proc repeater_output {pin} {
-  set cell [get_cells -of_objects $pin]
-  set lib [get_lib_cells -of_objects $cell]
-  if {[get_property $lib is_buffer] || [get_property $lib is_inverter]} {
-    set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    if {$output ne "NULL"} {
-      return $output
-    }
-  }
-  return ""
-}
-
-proc arrival_range {pins} {
-  set early 1e9
-  set late -1e9
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    set early [expr {min($early, $arrival)}]
-    set late [expr {max($late, $arrival)}]
-  }
-  return [list $early $late]
-}
-
-proc insert_delay {cell pins} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set name clk_delay_[incr ::clock_delay_cells]
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
-  set options [list -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-  if {[llength $pins] > 1} {
-    lappend options -net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-  }
-  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net {*}$options
-  set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
-  return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-}
-
-# Delay each cell adds at ss in front of a clkinv_16, with its input edge
-# from a delay cell. A lighter load makes it less. A clkbuf_1 would drive a
-# clkinv_16 with a 0.79 ns edge (run r08 trial), past the 0.75 ns limit.
-set ::delay_steps {clkdlybuf4s50_2 1.20 clkdlybuf4s25_2 0.80 clkbuf_2 0.42 clkbuf_4 0.34 clkbuf_16 0.25}
-
-proc delay_cell {room} {
-  foreach {cell step} $::delay_steps {
-    if {$step <= $room} {
-      return sky130_fd_sc_hd__$cell
-    }
-  }
-  return ""
-}
+source $::env(ONYX_FLOW)/clock_branches.tcl
 
 # Each unit is a list of the pins to pad in front of, the sinks to bring
 # within 0.15 ns of the goal, the limit for them, and other sinks below the
@@ -230,21 +168,7 @@ estimate_parasitics -placement
 # branches, and is padded in front of that inverter. A side branch is padded
 # in front of its long-wire buffer, after the trunks.
 set ::clock_delay_cells 0
-set trunks {}
-set sides {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^clk_trunk_(\w+)$} $name -> branch] && ![string match *_repeater $name]} {
-    set sinks {}
-    foreach top [get_cells clk_top_${branch}_*] {
-      set output [get_pins -of_objects $top -filter "direction == output"]
-      lappend sinks {*}[clock_sinks [get_nets -of_objects $output]]
-    }
-    dict set trunks $name $sinks
-  } elseif {[regexp {^clk_side_\w+_\d+$} $name]} {
-    dict set sides $name [clock_sinks [get_nets -of_objects [get_pins $name/X]]]
-  }
-}
+lassign [clock_branches] trunks sides
 set branches [dict merge $trunks $sides]
 
 proc latest_sink {branches} {

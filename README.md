@@ -17,8 +17,8 @@ The integration notes for the chip are in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.0 is the commit that lands run r11's record (tagged `v1.0`),
-and it is not signed off.** Its layout is
+**Release 1.0 is commit 0dad924 (tagged `v1.0`), which lands run r11's
+record, and it is not signed off.** Its layout is
 that of run r11 (`runs/r11_clean.rst`), the clean run: one
 `make signoff JOBS=14` from a fresh clone of commit ee27bfa with an empty
 build folder and an empty HOME, every stage built by make from committed
@@ -43,6 +43,15 @@ Closed in r11: slack in func and shift mode at ss, tt and ff; clocks (16 of
 16); grid and IR (0.317%); routing, DRC, LVS, antenna, equivalence, the
 gate-level bench; the own checks but the two clock rows; all six hand-off
 views read back.
+
+After release 1.0, main carries changes that no full run has exercised
+yet: the ECO's slew split looks up each load by its own name and keeps its
+repeater off the SRAMs; every `scan_out` port that shares a net with logic
+gets a buffer at the tree stage; and a balance of the clock branches on the
+routed extraction, off unless `ONYX_ROUTED_BALANCE=1`, since on a copy of
+r11 (trial r11b) it made the skew worse (1.081 ns). Trial r11c ran the
+fixed split on a copy of r11 (`runs/r11_clean.rst`). The next clean run
+builds these; the figures below are release 1.0's.
 
 Every figure below names the run and commit behind it. Figures on SRAM
 paths rest on the typical-only SRAM views, so they are estimates.
