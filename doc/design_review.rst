@@ -260,8 +260,10 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        flow; record each branch's arrival at the tree stage and routed.
      - clock report at the tree stage and on the routed database
      - confirmed by run r10 (skew 0.268 ns at the tree stage, 0.746 ns
-       routed) and run r11 (0.270 and 0.779 ns); no routed balancing stage
-       yet; open
+       routed) and run r11 (0.270 and 0.779 ns). A balance on the routed
+       extraction at the start of the ECO's func round (trial r11b; off in
+       the flow since commit 988aa9c) made it 1.081 ns: its pads came out
+       0.2 to 0.5 ns later than reckoned; open
    * - 25
      - A tree of 20 sinks or fewer whose single top cell is the top inverter
        has an odd number of inversions and clocks its sinks on the wrong

@@ -12,7 +12,11 @@ r10s r10's ECO finish run again on a copy, for sign-off's grid and IR
 checks only; g and h trials of the tree stage on r10's placement, on 4
 threads, g with ee27bfa's tree scripts before that commit, h with its
 spacings at 800 and 600 um; r11 the clean run, routing and ECO on 14
-threads).
+threads; after release 1.0, k the tree stage of commit 988aa9c alone on
+r10's placement, on 4 threads, and r11b and r11c the ECO's timing rounds
+and finish on copies of r11, on 6 and 8 threads: r11b with the routed
+balance of 988aa9c switched on and ee27bfa's slew split, r11c with
+988aa9c's ECO scripts as committed, the shift round and finish only).
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10 and r11 they are sign-off's, in func mode on its own
@@ -42,4 +46,7 @@ r10s  3a34771 6     GDS (ECO finish)   n/r      n/r      n/r      n/r       n/r 
 g     ee27bfa 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r11_clean.rst``
 h     ee27bfa 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r11_clean.rst``
 r11   ee27bfa 6     GDS (ECO)          +1.30    0        +0.15    0 / n/r   0     5.728            ``r11_clean.rst``
+k     988aa9c 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r11_clean.rst``
+r11b  988aa9c 6     GDS (ECO)          n/r      n/r      n/r      n/r       n/r   5.728            ``r11_clean.rst``
+r11c  988aa9c 6     GDS (ECO)          +1.29    0        +0.15    n/r       0     5.728            ``r11_clean.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

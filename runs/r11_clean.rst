@@ -220,6 +220,68 @@ Global routing's congestion:
 
 .. image:: images/r11_congestion.png
 
+Trial r11b: branch balance on the routed extraction
+---------------------------------------------------
+
+A copy of r11's build folder ran the ECO's timing rounds and finish again
+from r11's ``6_0_eco.odb`` and its extractions, with a balance step at the
+start of the func round (``flow/clock_branches.tcl`` of commit 988aa9c,
+where it is off unless ``ONYX_ROUTED_BALANCE=1``; here it was on, with
+ee27bfa's slew split): on the extraction at ss, delay cells in
+front of a late branch are taken out and the other branches padded up to
+the latest, trunks first (6 threads). Its own reckoning, with the new short
+nets unextracted::
+
+    core sinks on the extraction before the routed balance: 4.203 to 5.293 ns at ss
+    routed balance: 0 delay cells taken out, 32 added; core sinks 4.719 to 5.293 ns at ss
+
+After routing, extraction (the ECO's own, ss) and the clock report, the
+sinks spanned 4.732 to 5.813 ns (skew 1.081 ns, r11: 0.779 ns): the padded
+cluster branch came out at 5.203 to 5.516 ns and its side branch at
+5.813 ns, 0.2 to 0.5 ns past the reckoning. The delay cells' steps are
+calibrated at placement in front of a clkinv_16, and the pads' new nets
+had no extraction when they were chosen. The same step on r10's ECO input
+(reckoning only, no routing) had given 4.471 to 4.990 ns from 4.241 to
+4.990 ns. The step stays off; a version that judges its pads after a
+routed extraction, and pads in smaller steps, is open.
+
+Trial k: the tree stage after the release
+-----------------------------------------
+
+The tree stage of commit 988aa9c (``post_cts.tcl`` now takes
+its branch procedures from ``flow/clock_branches.tcl``, and ``cts.tcl``
+buffers the scan_out ports), alone on r10's placement, 4 threads::
+
+    [INFO FLW-1022] scan_out[7]: buffer added in front of the port (1 other loads).
+    [INFO FLW-0946] latest core sink at 4.956 ns at ss after the root delay (target 3.5 ns)
+    [INFO FLW-0941] 1501 delay cells balance 26 clock branches.
+    [INFO FLW-0945] core sinks after balancing: 4.656 to 4.926 ns at ss (placement estimate)
+
+The same figures as r11's tree stage; only ``scan_out[7]`` took a buffer.
+
+Trial r11c: the fixed slew split on a copy
+------------------------------------------
+
+A copy of r11's build folder (commit 988aa9c's ``flow/eco_timing.tcl``,
+balance off) ran the shift round again on r11's func-round result and its
+extractions, then the finish, the flow's final report and GDS, and
+sign-off's electrical and slack checks alone (``signoff run --only
+electrical,slack``, 8 threads). The func round is r11's own, with the old
+split. The shift round split 89 nets with no ``RSZ-3015`` warning (r11:
+45)::
+
+    FAIL  electrical   18 of 19 items passed, 235 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[7]
+    PASS  slack        36 of 36 items passed, 236 s
+
+No pin is over the slew limit at any corner in either mode (worst
+``u_hist2/u_macro/addr0[7]``, 0.637 ns at ss, against r11's three pins).
+``scan_out[7]`` still fails, since its fix is at the tree stage, which the
+copy did not run again (trial k above). Slack: func setup +1.292 ns at ss,
++3.289 at tt, +4.121 at ff; func hold +0.453, +0.236, +0.150; shift setup
++6.753, +9.534, +10.632; shift hold +0.453, +0.236, +0.148. The other
+checks were not run on this copy.
+
 Figures before and after
 ------------------------
 
@@ -245,8 +307,9 @@ Next
 
 - The slew split: loads found one by one, and the repeater kept off the
   SRAMs (moved back toward the driver), with an error when a load is not
-  found.
-- A buffer in front of every scan_out port at the tree stage.
+  found (in the commit after release 1.0; trial r11c).
+- A buffer in front of every scan_out port at the tree stage (in the
+  commit after release 1.0; trial k).
 - The clock window: the correlation branch is the latest routed and
   spreads 0.47 ns; the placement region for the correlation unit nearer
   the root is still the next lever for insertion, and a routed balance

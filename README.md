@@ -50,7 +50,8 @@ repeater off the SRAMs; every `scan_out` port that shares a net with logic
 gets a buffer at the tree stage; and a balance of the clock branches on the
 routed extraction, off unless `ONYX_ROUTED_BALANCE=1`, since on a copy of
 r11 (trial r11b) it made the skew worse (1.081 ns). Trial r11c ran the
-fixed split on a copy of r11 (`runs/r11_clean.rst`). The next clean run
+fixed split on a copy of r11: no slew pin over the limit at any corner,
+slack unchanged (`runs/r11_clean.rst`). The next clean run
 builds these; the figures below are release 1.0's.
 
 Every figure below names the run and commit behind it. Figures on SRAM
@@ -126,7 +127,8 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 CI runs its function checks and its flow side by side. Its last rehearsal
 on a clean clone with an empty HOME (commit ee27bfa, while the machine also
 ran run r11's placement and tree stage) passed in 1,028 s (17 minutes),
-against a 20-minute aim; on an otherwise idle machine (commit bc1877c) it
+and at commit 988aa9c, after the release, in 965 s, against a 20-minute
+aim; on an otherwise idle machine (commit bc1877c) it
 took 948 s, of which global placement took 9.4 minutes of the flow side. Build output goes to
 `build/`, which may be a link to a cache folder.
 
