@@ -38,31 +38,53 @@ utl::info FLW 983 "$index antenna diodes numbered ANTENNA_1 to ANTENNA_$index."
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -or_seed $::env(OR_SEED) \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
-# Non-default rules come off every net before the antenna repair. The
-# repair's incremental global route stopped with GRT-0183 (heap underflow
-# in 3D maze routing) on a data net across the SRAM u_hist4, right after it
-# had dropped the rule of two clock nets for congestion (run r12, commit
-# bbb46d7); on a copy of that database the repair went through once the
-# rule was off all 54 nets that carried one. The routed trunk wires keep
-# their width and spacing; only what the antenna rounds reroute is laid at
-# the default rule. Their wires are no longer removed before each route,
-# the remedy for run r06, where four of 35 trunk nets came out open in
-# pieces after a repair with the rule on; sign-off's routing check finds
-# any open net.
-set ruled 0
+# The detailed route after an antenna repair reroutes parts of the nets
+# with a non-default rule (the clock trunk's) and can leave them open: in
+# run r06, four of the 35 such nets, none of which had been given a diode,
+# came out in two to four pieces, each missing a met3 or met4 segment
+# between a pin's via stack and the trunk wire. Their wires are removed
+# before each such route, so that the router lays them anew along their
+# guides; in the replay of r06's first round all 35 came out whole.
+proc clear_ndr_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 989 "Wires of $count nets with a non-default rule removed for routing anew."
+}
+
+# The rule is off every net while the repair runs, and back on before the
+# detailed route. In run r12 the repair's incremental global route stopped
+# with GRT-0183 (heap underflow in 3D maze routing) on a data net across
+# the SRAM u_hist4, right after it had dropped the rule of two clock nets
+# for congestion; on a copy of that database it went through with the rule
+# off all 54 nets that carried one (and failed the same way with
+# -allow_congestion). Left off for the detailed route as well (commit
+# 2787ff5), the rule's wires came out open on six trunk nets and broke
+# met3 and met4 minimum area (r12 resumed at that commit).
+set ruled {}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled
+  if {[set rule [$net getNonDefaultRule]] ne "NULL"} {
+    lappend ruled $net $rule
   }
 }
-utl::info FLW 989 "Non-default rule taken off $ruled nets before the antenna repair."
+proc set_rules {ruled on} {
+  foreach {net rule} $ruled {
+    $net setNonDefaultRule [expr {$on ? $rule : "NULL"}]
+  }
+}
 
 set rounds 0
 while {[set violations [check_antennas]] && $rounds < 5} {
   incr rounds
   utl::info FLW 981 "Antenna round $rounds: $violations nets break a rule."
+  set_rules $ruled 0
   repair_antennas
+  set_rules $ruled 1
+  clear_ndr_wires
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
