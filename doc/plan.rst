@@ -718,8 +718,12 @@ at ss with the 5% OCV derate and no exception, and hold slack 1.21 to
 - A region or fence for each gated unit would shrink the correlation tree
   (1.4 x 1.0 mm for 99% of its sinks, and 26 SRAM pins and far sinks
   outside) and take out most side branches, which drift most once routed.
-  It needs a placement constraint and a new placement, so it is left for
-  the next placement run.
+  It needs a placement constraint and a new placement. Two trials on the
+  r11 netlist put the correlation unit's cells in an inclusive region of
+  900 x 650 um (trials n4 and n4b, ``runs/r12_resumed.rst``): the
+  timing-driven global placement's repair stopped with ``RSZ-2008``, and
+  without timing-driven placement the detailed placer stopped with a
+  segmentation fault in its padding check. The region stays open.
 - Pins in the middle of the block were tried on the r08 placement without
   placing again: ``core_clk`` and the root mux in the gap between
   ``u_hist2`` and ``u_derand`` on the north edge. The port wire down the
@@ -728,6 +732,13 @@ at ss with the 5% OCV derate and no exception, and hold slack 1.21 to
   4.16 and 3.66 ns with the pin on the east edge in the same trial). The
   pins stay on the east edge, and ``scan_clk`` with them, since it matters
   in shift mode only, where the shift-mode step balances the domains.
+  Placed again with the pins there (trials n1 to n3 on the r11 netlist,
+  ``runs/r12_resumed.rst``), the correlation trunk's farthest load came to
+  1.2 to 1.7 mm from 3.0 mm, and the balanced sinks to 4.350 to 4.651 ns
+  at ss on the placement estimate with the root mux at the gap's mouth,
+  against 4.656 to 4.926 ns: 0.3 ns, since the pin's 490 um of wire down
+  the gap put the gates' clock pins at 0.93 ns against 0.45 ns. Not
+  enough to move the pins for.
 
 **ABC's netlist (run r09).** On the placement of ABC's netlist the
 correlation unit lies further west (its registers span x = 275 to 1,719 um),
@@ -861,9 +872,18 @@ repeaters. Two faults of the router shape the sessions:
 - The detailed route after an antenna repair can break nets with a
   non-default rule that it was not asked to change (run r06: four clock
   trunk nets, none given a diode, each lost a met3 or met4 segment between
-  a pin's via stack and the trunk wire and came out open). Both later
-  sessions remove the wires of every such net before each detailed route,
-  so that the router lays them anew along their guides.
+  a pin's via stack and the trunk wire and came out open). The timing
+  rounds remove the wires of every such net before each detailed route,
+  so that the router lays them anew along their guides. In the finish, the
+  antenna repair runs with the rule off every net, and the rule is back on
+  for the detailed route (since commit 7f16233; see
+  ``runs/r12_resumed.rst``): in run r12 the repair's incremental global route
+  stopped with ``GRT-0183`` (heap underflow in 3D maze routing) on a data
+  net across ``u_hist4``, right after it had dropped the rule of two clock
+  nets for congestion. On a copy of r12's database the repair went through
+  with the rule off all 54 nets that carried one, and failed the same way
+  with ``-allow_congestion``. With the rule left off for the detailed route
+  too (commit 2787ff5), six trunk nets came out open.
 - An extraction in the session that routes afterwards rewrites the wires
   in an order that the detailed router misreads as slanted segments
   (DRT-1010 on 44 wires with none); the extractions therefore run in

@@ -16,7 +16,17 @@ threads; after release 1.0, k the tree stage of commit 988aa9c alone on
 r10's placement, on 4 threads, and r11b and r11c the ECO's timing rounds
 and finish on copies of r11, on 6 and 8 threads: r11b with the routed
 balance of 988aa9c switched on and ee27bfa's slew split, r11c with
-988aa9c's ECO scripts as committed, the shift round and finish only).
+988aa9c's ECO scripts as committed, the shift round and finish only;
+r11d the func round of bbb46d7 on a copy of r11; r12 the clean run of
+bbb46d7, stopped in the ECO finish, r12x the finish's antenna repair on
+copies of its database, on 4 threads, r12a and r12b r12 resumed in its
+clone at 2787ff5 and 7f16233 (r12a stopped during DRC, r12b ended with the
+machine before a verdict); n1 to n3 the tree stage with the clock pins in
+the middle of the north edge and n4 and n4b a placement region for the
+correlation unit, on 8 threads; r13 a clean run of 2787ff5, brought to
+7f16233 before its finish, ended with the machine in global routing). The
+machine that held r11d to r13 was replaced: their slacks are not in the
+table (n/r), and what was copied from their logs is in their record.
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10 and r11 they are sign-off's, in func mode on its own
@@ -49,4 +59,15 @@ r11   ee27bfa 6     GDS (ECO)          +1.30    0        +0.15    0 / n/r   0   
 k     988aa9c 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r11_clean.rst``
 r11b  988aa9c 6     GDS (ECO)          n/r      n/r      n/r      n/r       n/r   5.728            ``r11_clean.rst``
 r11c  988aa9c 6     GDS (ECO)          +1.29    0        +0.15    n/r       0     5.728            ``r11_clean.rst``
+r11d  bbb46d7 6     GDS (ECO func)     n/r      n/r      n/r      n/r       n/r   5.728            ``r12_resumed.rst``
+r12   bbb46d7 6     ECO finish         n/r      n/r      n/r      0 / n/r   0     5.728            ``r12_resumed.rst``
+r12x  bbb46d7 6     ECO finish         n/r      n/r      n/r      n/r       n/r   5.728            ``r12_resumed.rst``
+r12a  2787ff5 6     GDS (ECO)          n/r      n/r      n/r      0 / n/r   n/r   5.728            ``r12_resumed.rst``
+r12b  7f16233 6     GDS (ECO)          n/r      n/r      n/r      0 / n/r   n/r   5.728            ``r12_resumed.rst``
+n1    bbb46d7 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r12_resumed.rst``
+n2    bbb46d7 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r12_resumed.rst``
+n3    bbb46d7 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r12_resumed.rst``
+n4    bbb46d7 6     global placement   n/r      n/r      n/r      not run   n/a   5.728            ``r12_resumed.rst``
+n4b   bbb46d7 6     detailed placement n/r      n/r      n/r      not run   n/a   5.728            ``r12_resumed.rst``
+r13   7f16233 6     global route       n/r      n/r      n/r      n/r       n/r   5.728            ``r12_resumed.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================
