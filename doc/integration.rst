@@ -14,7 +14,7 @@ Each copy passes the bus on to the copy south of it. The function, the
 floorplan and the clock trunk are in the design plan, and the ports and
 registers in the interface notes (*Onyx-CLU interface*).
 
-The block is not signed off. Release 1.0 is the layout of run r11, the
+The block is not signed off. Release 1.1 is the layout of run r14, the
 clean run (one ``make signoff`` from a fresh clone), whose sign-off ended
 SIGNOFF FAIL, with the items under `Open items`_ still failing. Figures that
 rest on the typical-only SRAM models are marked as estimates.
@@ -37,7 +37,7 @@ Pins
 ----
 
 ``flow/floorplan.py`` places the pins from the port names on the fixed
-outline. The positions below are those of the layout of runs r05 to r11, in
+outline. The positions below are those of the layout of runs r05 to r14, in
 um from the south-west die corner. The pin pitch on the west and east edges
 follows the met3 tracks, and the bus pins follow the tracks of their layer.
 
@@ -135,7 +135,7 @@ at every sink (flip-flop and SRAM clock pins) after the ``core_clk`` pin, from
 ``scripts/clock_report.py`` with sign-off's extraction at each corner. It
 reads the typical SRAM model at all three corners for the SRAM clock pins.
 
-.. list-table:: Core clock at its sinks, run r11
+.. list-table:: Core clock at its sinks, run r14
    :header-rows: 1
    :widths: 20 25 15 40
 
@@ -144,22 +144,22 @@ reads the typical SRAM model at all three corners for the SRAM clock pins.
      - Skew (ns)
      - Target
    * - ss_100C_1v60
-     - 4.493 to 5.273
-     - 0.779
+     - 4.628 to 5.268
+     - 0.640
      - 3.0 to 3.8 ns, skew 0.6 ns (not met)
    * - tt_025C_1v80
-     - 2.427 to 2.979
-     - 0.552
+     - 2.547 to 2.956
+     - 0.409
      -
    * - ff_n40C_1v95
-     - 1.608 to 2.004
-     - 0.396
+     - 1.685 to 1.989
+     - 0.304
      -
 
-The Liberty views of run r11 give the insertion of each clock at ss (views
-without OCV derate, on the views' own max extraction): ``core_clk`` 4.229 to
-4.973 ns, ``rx_clk`` 1.980 to 2.080 ns, ``ro_clk`` 1.377 to 2.578 ns, and
-``core_clk`` 1.516 to 1.893 ns at ff. The table above is the clock report's,
+The Liberty views of run r14 give the insertion of each clock at ss (views
+without OCV derate, on the views' own max extraction): ``core_clk`` 4.352 to
+4.965 ns, ``rx_clk`` 1.974 to 2.085 ns, ``ro_clk`` 1.359 to 2.550 ns, and
+``core_clk`` 1.588 to 1.878 ns at ff. The table above is the clock report's,
 with sign-off's extraction and the 5% late derate, so it reads later.
 
 The chip's tree must treat each ``core_clk`` pin as a sink whose registers are
@@ -182,7 +182,7 @@ Trigger-primitive bus
 ``tp_out`` at a core edge equals ``tp_in`` as sampled two core edges
 earlier. Stage 1 sits under the north pins and stage 2 above the south pins,
 both on ungated branches of the core clock, with no reset. The output is
-undefined until two edges after ``tp_in`` is driven. Run r11's layout passes
+undefined until two edges after ``tp_in`` is driven. Run r14's layout passes
 the project's bus check (each bit passes exactly two ungated ``core_clk``
 flops).
 
@@ -305,7 +305,7 @@ strap ends with 5 mW for each SRAM macro. This is the specification's limit
 and stands in the locked limits of the block. The chip's drop up to the
 strap ends adds to it, so the chip's budget must leave this 3% to the block.
 
-.. list-table:: Static drop and power, run r11
+.. list-table:: Static drop and power, run r14
    :header-rows: 1
    :widths: 40 60
 
@@ -314,7 +314,7 @@ strap ends adds to it, so the chip's budget must leave this 3% to the block.
    * - Worst static drop, each rail
      - 0.317% (5.708 mV), against 3%
    * - Power on the bench workload
-     - 140.3 mW, an estimate (the SRAMs count only what their Liberty
+     - 140.2 mW, an estimate (the SRAMs count only what their Liberty
        states, and the activity comes from a run without cell delays)
 
 Resets
@@ -375,10 +375,10 @@ Scan
 The block has full scan with eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, stitched by placement. A lockup latch
 (sky130_fd_sc_hd__dlxtn_1) sits wherever a chain changes clock domain. The
-flow stitches the chains on each placement. Runs r04 to r11 gave the same
+flow stitches the chains on each placement. Runs r04 to r14 gave the same
 chain lengths, lockup latches and domain order:
 
-.. list-table:: Scan chains, run r11 (the same in runs r04 to r10)
+.. list-table:: Scan chains, run r14 (the same in runs r04 to r11)
    :header-rows: 1
    :widths: 10 15 15 60
 
@@ -407,7 +407,7 @@ In all, 16,802 flops. The longest chain holds 2,101 flops.
 
 **Shift.** ``scan_mode`` and ``scan_en`` are high and ``scan_clk`` runs at up
 to 25 MHz. All three root muxes then select ``scan_clk``, and ``scan_en``
-holds the three regional clock gates open through their test enable. Run r11's
+holds the three regional clock gates open through their test enable. Run r14's
 final netlist passes the shift simulation through all eight chains.
 
 **Capture.** Capture uses the functional clocks, one domain at a time:
@@ -481,11 +481,11 @@ all corners with twice the cell derate, and are estimates as well.
 Open items
 ----------
 
-These items of run r11's sign-off and own checks are open
+These items of run r14's sign-off and own checks are open
 (``signoff/pending`` and the run's record). Its full sign-off ended SIGNOFF
-FAIL with 27 checks passed and electrical failing.
+FAIL with 27 checks passed and electrical failing on one pin.
 
-.. list-table:: Open items, run r11
+.. list-table:: Open items, run r14
    :header-rows: 1
    :widths: 22 40 16 22
 
@@ -494,35 +494,30 @@ FAIL with 27 checks passed and electrical failing.
      - Target
      - Bearing on the chip
    * - Core clock insertion
-     - 4.493 to 5.273 ns at ss (2.427 to 2.979 at tt, 1.608 to 2.004 at
-       ff). The latest sink is ``u_correlation/flat[1][140]``, behind the
-       correlation gate.
+     - 4.628 to 5.268 ns at ss (2.547 to 2.956 at tt, 1.685 to 1.989 at
+       ff). The latest sink is ``u_correlation/dout_register[109]``, behind
+       the correlation gate.
      - 3.0 to 3.8 ns at ss
      - The chip's tree must match the measured figure (`Clocks`_).
    * - Core clock skew
-     - 0.779 ns at ss (0.552 at tt, 0.396 at ff)
+     - 0.640 ns at ss (0.409 at tt, 0.304 at ff)
      - 0.6 ns
      - Taken into the Liberty arcs. Internal timing meets setup and hold in
        both modes.
    * - Slew
-     - 3 pins over 0.75 ns at ss (none at tt or ff), worst 0.798 ns, all on
-       the output net of ``u_correlation/dout_register[112]``
+     - 1 pin over 0.75 ns at ss (none at tt or ff): ``clk_scan_trunk_1/A``,
+       0.836 ns, the scan clock trunk's first repeater, whose input net
+       runs on met1 and met2
      - 0.75 ns
-     - Internal. No port is over the limit.
-   * - Scan output buffer
-     - ``scan_out[7]`` sits on the net of the last flop of chain 7, which
-       also drives logic, with no buffer between
-     - a buffer or pad between each port and logic
-     - The port's drive is that flop's (sdfxtp_2); the chip should give
-       ``scan_out[7]`` a short net.
+     - Internal, in shift mode only. No port is over the limit.
    * - Cell count
-     - 106,672 placed cells with taps and diodes (77,637 synthesized)
+     - 106,511 placed cells with taps and diodes (77,637 synthesized)
      - about 38,000
      - None. The die is fixed.
 
 The other figures of the same sign-off, for reference:
 
-.. list-table:: Sign-off, run r11
+.. list-table:: Sign-off, run r14
    :header-rows: 1
    :widths: 30 23 23 24
 
@@ -531,30 +526,31 @@ The other figures of the same sign-off, for reference:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - func setup
-     - +1.303
-     - +3.293
-     - +4.123
+     - +0.986
+     - +3.204
+     - +4.045
    * - func hold
-     - +0.453
-     - +0.236
-     - +0.150
+     - +0.456
+     - +0.240
+     - +0.151
    * - shift setup
-     - +6.753
-     - +9.534
-     - +10.632
+     - +7.043
+     - +9.686
+     - +10.734
    * - shift hold
-     - +0.453
-     - +0.236
-     - +0.150
+     - +0.456
+     - +0.240
+     - +0.151
 
 In the same run routing has no open or short, DRC (run without the density
-check) and LVS are clean, and the antenna and clocks checks pass. Slacks on
-paths through an SRAM are estimates; the worst func setup path at every
-corner starts at ``u_rocopy``'s read port. Grid passes and the static drop is
-0.317%.
+check) and LVS are clean, and the antenna, clocks and port-buffer checks
+pass. Slacks on paths through an SRAM are estimates; the worst func setup
+path at ss runs from the core reset synchronizer into
+``u_ring_writer``, and at tt and ff starts at ``u_derand``'s read port.
+Grid passes and the static drop is 0.317%.
 
 The scan capture test (*Onyx-CLU verification*, Scan capture) passed on
-run r11's final database: one capture per domain, every captured bit equal
+run r14's final database: one capture per domain, every captured bit equal
 to the netlist's own functional step, with the 32 ``u_formatter/fifo_wdata``
 flops behind SRAM outputs capturing unknown values, which checks nothing
 about them. No capture patterns with fault coverage exist.

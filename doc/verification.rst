@@ -185,19 +185,19 @@ The test leaves out the following.
   kit's SRAM model drives its outputs unknown after every clock edge unless
   the cycle reads a written word, so these flops capture unknown values. They
   are compared as unknown and counted, which checks nothing about them. On
-  the final databases of runs r10 and r11 only the 32 ``fifo_wdata`` bits
+  the final databases of runs r10, r11 and r14 only the 32 ``fifo_wdata`` bits
   were unknown.
 - The SRAMs are written during shift and capture but never read back, so no
   path through an SRAM is tested.
 - Seed 1 loads all three regional gate enables with 1 in the core_clk load
   on the r08 chains, so a closed gate is never seen there. On the chains of
-  runs r10 and r11 11,068 of the 15,239 core flops were clocked in the
+  runs r10, r11 and r14 11,068 of the 15,239 core flops were clocked in the
   capture.
 - Gates switch in zero time and registers take a unit delay, so the test
   checks the capture logic and the chain order, not capture timing.
 - Three loads are no fault coverage figure, and no ATPG patterns are made.
-- The own checks run the test on the final database (runs r08, r10 and
-  r11);
+- The own checks run the test on the final database (runs r08, r10, r11
+  and r14);
   the seeded faults above were shown on run r08's tree-stage database only.
 
 Surviving mutants

@@ -191,20 +191,20 @@ Core clock by branch
 ``make clock-report`` in the same clone (late rising arrival, ns, with
 sign-off's extraction):
 
-===================== ====== ============== ============== ==============
-Branch                Sinks  ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
-===================== ====== ============== ============== ==============
-fit gate              6,482  4.521 to 4.841 2.487 to 2.674 1.667 to 1.794
-correlation gate      4,167  4.806 to 5.273 2.704 to 2.979 1.823 to 2.004
-cluster gate          2,751  4.724 to 5.036 2.608 to 2.787 1.737 to 1.860
-west tap                639  4.919 to 5.227 2.760 to 2.923 1.875 to 1.976
-middle tap              652  4.725 to 4.983 2.610 to 2.776 1.752 to 1.872
-east tap                158  4.635 to 4.824 2.556 to 2.668 1.711 to 1.784
-bus north               192  4.680 to 4.745 2.588 to 2.625 1.735 to 1.763
-bus south               192  4.626 to 4.838 2.564 to 2.685 1.720 to 1.806
-side branches (18)   1 to 3  4.493 to 5.043 2.427 to 2.799 1.608 to 1.883
-all                  15,255  4.493 to 5.273 2.427 to 2.979 1.608 to 2.004
-===================== ====== ============== ============== ==============
+================== ====== ============== ============== ==============
+Branch             Sinks  ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
+================== ====== ============== ============== ==============
+fit gate           6,482  4.521 to 4.841 2.487 to 2.674 1.667 to 1.794
+correlation gate   4,167  4.806 to 5.273 2.704 to 2.979 1.823 to 2.004
+cluster gate       2,751  4.724 to 5.036 2.608 to 2.787 1.737 to 1.860
+west tap           639    4.919 to 5.227 2.760 to 2.923 1.875 to 1.976
+middle tap         652    4.725 to 4.983 2.610 to 2.776 1.752 to 1.872
+east tap           158    4.635 to 4.824 2.556 to 2.668 1.711 to 1.784
+bus north          192    4.680 to 4.745 2.588 to 2.625 1.735 to 1.763
+bus south          192    4.626 to 4.838 2.564 to 2.685 1.720 to 1.806
+side branches (18) 1 to 3 4.493 to 5.043 2.427 to 2.799 1.608 to 1.883
+all                15,255 4.493 to 5.273 2.427 to 2.979 1.608 to 2.004
+================== ====== ============== ============== ==============
 
 Skew 0.779 ns at ss (0.552 at tt, 0.396 at ff). At the tree stage every
 branch lay within 4.656 to 4.926 ns. Routed, the correlation branch spread

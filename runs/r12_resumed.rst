@@ -109,16 +109,16 @@ and ``u_derand`` (x = 1,637 and 1,643 um), the scan trunk's root at the
 gap's mouth with clkbuf_16 chains of at most 1,000 um to each scan mux.
 Figures at ss on the placement estimate (ns):
 
-===== ================================== ============= ======= ===============
-Trial Root                               Gate clock pin Latest Balanced
-===== ================================== ============= ======= ===============
-r12   pins on the east edge              0.45          4.956   4.656 to 4.926
-n1    root mux where placed (die middle) 1.420         4.731   4.430 to 4.731
-n2    n1 and a clkbuf_16 at the gap's    1.363         4.671   4.370 to 4.671
+===== ================================== ============== ======= ===============
+Trial Root                               Gate clock pin Latest  Balanced
+===== ================================== ============== ======= ===============
+r12   pins on the east edge              0.45           4.956   4.656 to 4.926
+n1    root mux where placed (die middle) 1.420          4.731   4.430 to 4.731
+n2    n1 and a clkbuf_16 at the gap's    1.363          4.671   4.370 to 4.671
       mouth (y = 1,488 um)
-n3    root mux and gates moved to the    0.929         4.651   4.350 to 4.651
+n3    root mux and gates moved to the    0.929          4.651   4.350 to 4.651
       gap's mouth
-===== ================================== ============= ======= ===============
+===== ================================== ============== ======= ===============
 
 In n3 the correlation trunk's farthest load came to 1,705 um with three
 stages (r12: 2,972 um, four stages; n1: 1,204 um, two). The port's wire

@@ -8,7 +8,7 @@ update, finds 3x3 clusters and sends 64-bit cluster records to the readout
 serializer. It is one flat sky130hd hard block with eight SRAM macros, timed
 at 80 MHz at ss_100C_1v60 with hold at ff_n40C_1v95.
 
-![routed layout, run r11 (release 1.0)](runs/images/r11_routed.png)
+![routed layout, run r14 (release 1.1)](runs/images/r14_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with the tests that cover them
@@ -17,42 +17,38 @@ The integration notes for the chip are in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.0 is commit 0dad924 (tagged `v1.0`), which lands run r11's
-record, and it is not signed off.** Its layout is
-that of run r11 (`runs/r11_clean.rst`), the clean run: one
-`make signoff JOBS=14` from a fresh clone of commit ee27bfa with an empty
-build folder and an empty HOME, every stage built by make from committed
-files, about 3 h 5 min. Release 1.0 changes no RTL, constraint or flow script against
-ee27bfa, only the run record, documents and `signoff/pending`, so
-`make signoff` at it builds r11's layout again. Sign-off
-ended **SIGNOFF FAIL** with 27 checks passed; failed: electrical. Since the
-verdict is not SIGNOFF PASS, no `signoff run --release` was made.
+**Release 1.1 is the commit tagged `v1.1`, which lands run r14's record,
+and it is not signed off.** Its layout is that of run r14
+(`runs/r14_clean.rst`), the clean run: one `make signoff JOBS=14` from a
+fresh clone of commit 7f16233 with an empty build folder and an empty
+HOME, every stage built by make from committed files, 3 h 3 min. Release
+1.1 changes no RTL, constraint or flow script against 7f16233, only the
+run records, documents and `signoff/pending`, so `make signoff` at it
+builds r14's layout again. Sign-off ended **SIGNOFF FAIL** with 27 checks
+passed; failed: electrical, on one pin. Since the verdict is not SIGNOFF
+PASS, no `signoff run --release` was made. Release 1.0 (commit 0dad924,
+tag `v1.0`, run r11) was not signed off either.
 
-What stays open in release 1.0:
+What stays open in release 1.1:
 
-- Electrical: three slew pins at ss on one net of the correlation unit
-  (worst 0.798 ns against 0.75 ns), and `scan_out[7]` with no buffer
-  between the port and logic. Both causes are found (`runs/r11_clean.rst`).
-- Core clock insertion 4.493 to 5.273 ns at ss against 3.0 to 3.8 ns, and
-  skew 0.779 ns against 0.6 ns (own checks clock_insertion and clock_skew,
-  rows in `signoff/pending`).
-- About 38,000 placed cells: 106,672 placed (the plan's estimate is
+- Electrical: the input of the scan clock trunk's first repeater,
+  `clk_scan_trunk_1/A`, slews 0.836 ns at ss against 0.75 ns. Its net
+  runs 1,605 of its 1,708 um on met1 and met2: an incremental reroute
+  after the global route moved it there, and the ECO's reroute of such
+  clock nets left it there (`runs/r14_clean.rst`).
+- Core clock insertion 4.628 to 5.268 ns at ss against 3.0 to 3.8 ns, and
+  skew 0.640 ns against 0.6 ns (own checks clock_insertion and
+  clock_skew, rows in `signoff/pending`). The block misses the
+  specification's clock window, so even a SIGNOFF PASS would not sign it
+  off against its specification while these rows stand.
+- About 38,000 placed cells: 106,511 placed (the plan's estimate is
   corrected to the measured count).
 
-Closed in r11: slack in func and shift mode at ss, tt and ff; clocks (16 of
-16); grid and IR (0.317%); routing, DRC, LVS, antenna, equivalence, the
+Closed in r14: the slew pins of r11's correlation net and `scan_out[7]`'s
+buffer; slack in func and shift mode at ss, tt and ff; clocks (16 of 16);
+grid and IR (0.317%); routing, DRC, LVS, antenna, equivalence, the
 gate-level bench; the own checks but the two clock rows; all six hand-off
 views read back.
-
-After release 1.0, main carries changes that no full run has exercised
-yet: the ECO's slew split looks up each load by its own name and keeps its
-repeater off the SRAMs; every `scan_out` port that shares a net with logic
-gets a buffer at the tree stage; and a balance of the clock branches on the
-routed extraction, off unless `ONYX_ROUTED_BALANCE=1`, since on a copy of
-r11 (trial r11b) it made the skew worse (1.081 ns). Trial r11c ran the
-fixed split on a copy of r11: no slew pin over the limit at any corner,
-slack unchanged (`runs/r11_clean.rst`). The next clean run
-builds these; the figures below are release 1.0's.
 
 Every figure below names the run and commit behind it. Figures on SRAM
 paths rest on the typical-only SRAM views, so they are estimates.
@@ -63,32 +59,32 @@ area), and the outline is fixed with it.
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
 | Event time at most 800 core cycles | 480 cycles (`FIGURE event_cycles`) | bench workload, 35e2ad2 |
-| About 38,000 placed cells | not met: 77,637 synthesized with ABC's mapping and 106,672 placed on the final database with taps, diodes and repair cells; the plan's estimate is corrected to the measured count (design plan, Throughput) | sign-off figures, r11, ee27bfa |
+| About 38,000 placed cells | not met: 77,637 synthesized with ABC's mapping and 106,511 placed on the final database with taps, diodes and repair cells; the plan's estimate is corrected to the measured count (design plan, Throughput) | sign-off figures, r14, 7f16233 |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
-| Outline fixed at RTL freeze, die area at most 5,832,000 um2, 45 to 47% utilization | 2957.34 x 1972.00 um die (5,831,874 um2, sign-off's goals check passes), 45.5% at the floorplan | r11, ee27bfa |
-| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.493 to 5.273 ns on the routed ECO database (2.427 to 2.979 at tt, 1.608 to 2.004 at ff; r10: 4.239 to 4.985); 4.656 to 4.926 ns at the tree stage | clock report with sign-off's extraction, r11, ee27bfa |
-| Skew within 0.6 ns | not met: 0.779 ns at ss (0.552 at tt, 0.396 at ff; r10: 0.746); 0.270 ns at the tree stage | same |
+| Outline fixed at RTL freeze, die area at most 5,832,000 um2, 45 to 47% utilization | 2957.34 x 1972.00 um die (5,831,874 um2, sign-off's goals check passes), 45.5% at the floorplan (floorplan check passes) | r14, 7f16233 |
+| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.628 to 5.268 ns on the routed ECO database (2.547 to 2.956 at tt, 1.685 to 1.989 at ff; r11: 4.493 to 5.273); 4.656 to 4.926 ns at the tree stage | clock report with sign-off's extraction, r14, 7f16233 |
+| Skew within 0.6 ns | not met: 0.640 ns at ss (0.409 at tt, 0.304 at ff; r11: 0.779); 0.270 ns at the tree stage | same |
 | At least 60% of core flops behind the regional gates | 88.0% (13,407 of 15,240 core_clk registers) | same |
-| Every regional gate enable meets setup at ss with OCV, with no exception | met: +6.489 ns (cluster), +6.553 ns (correlation), +6.603 ns (fit), each a core_clk path (own check gate_enable) | same |
-| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | met: setup +1.303 ns at ss, +3.293 at tt, +4.123 at ff (an SRAM read path, estimates); hold +0.453 ns at ss, +0.236 at tt, +0.150 at ff | sign-off on the ECO 6_final, r11, ee27bfa |
-| Setup and hold in shift mode | met: setup +6.753 ns at ss, +9.534 at tt, +10.632 at ff; hold +0.453, +0.236, +0.150 | same |
-| Slew, capacitance and fanout within limits | not met: 3 pins over 0.75 ns at ss on one net (r10: 17), worst `u_correlation/slew_split_shift_5135332/A` at 0.798 ns; capacitance and fanout pass | same |
-| A buffer or pad between each port and logic | not met: `scan_out[7]` | same |
-| Clock-pin slew at most 150 ps at tt, shift-mode port-register skew | met: sign-off's clocks check passes all 16 items (clock-pin slew 101 ps at tt, core_clk port registers within 0.367 ns of their mean at ss) | same |
+| Every regional gate enable meets setup at ss with OCV, with no exception | met: +6.369 ns (cluster), +6.451 ns (correlation), +6.472 ns (fit), each a core_clk path (own check gate_enable) | same |
+| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | met: setup +0.986 ns at ss (a reset path), +3.204 at tt, +4.045 at ff (an SRAM read path, estimates); hold +0.456 ns at ss, +0.240 at tt, +0.151 at ff | sign-off on the ECO 6_final, r14, 7f16233 |
+| Setup and hold in shift mode | met: setup +7.043 ns at ss, +9.686 at tt, +10.734 at ff; hold +0.456, +0.240, +0.151 | same |
+| Slew, capacitance and fanout within limits | not met: 1 pin over 0.75 ns at ss (r11: 3), `clk_scan_trunk_1/A` at 0.836 ns, a clock net on met1 and met2; no data pin over the limit; capacitance and fanout pass | same |
+| A buffer or pad between each port and logic | met (r11: `scan_out[7]` failed) | same |
+| Clock-pin slew at most 150 ps at tt, shift-mode port-register skew | met: sign-off's clocks check passes all 16 items (clock-pin slew 103 ps at tt, core_clk port registers within 0.213 ns of their mean at ss, scan_clk's within 0.362 ns) | same |
 | Antenna | pass | same |
 | Supply pins on their nets (grid) | pass | same |
 | Macros, placement, crossings, equivalence, RTL, constraints, exceptions, SDC, routing, DRC, LVS | pass: DRC 0 (sign-off notes that density was not checked), LVS clean | same |
-| Power on the workload | 140.3 mW, an estimate: the SRAMs count only what their Liberty states, and the activity comes from a run without cell delays | same |
+| Power on the workload | 140.2 mW, an estimate: the SRAMs count only what their Liberty states, and the activity comes from a run without cell delays | same |
 | Gate-level bench on the final netlist | pass (gatesim, 22 of 22) | same |
 | Static IR drop within 3% per rail | 0.317% (5.708 mV), fed only at the met5 strap ends | same |
-| Global and detailed routing | base route: no overflow, no router marker; the ECO's incremental routes: no router marker | r11, ee27bfa |
-| 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | signoff coverage, 0332022 |
-| Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | signoff mutants, 35e2ad2 |
-| Control outputs known after reset | pass | four-state check, 35e2ad2 |
-| Scan shift through all 8 chains | pass on the final ECO database | r11, own checks at ee27bfa |
+| Global and detailed routing | base route: no overflow, no router marker; the ECO's incremental routes: no router marker | r14, 7f16233 |
+| 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | sign-off's coverage check, r14, 7f16233 |
+| Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off's mutants check, r14, 7f16233 |
+| Control outputs known after reset | pass | own check fourstate, r14, 7f16233 |
+| Scan shift through all 8 chains | pass on the final ECO database | r14, own checks at 7f16233 |
 | Scan capture on the functional clocks, one domain at a time | pass on the final ECO database: every captured bit of the three domains equals the netlist's own functional step (the 32 flops of `u_formatter/fifo_wdata`, behind SRAM outputs, capture unknown values, which checks nothing about them) | same |
 | Bus of exactly two ungated flops | pass on the final ECO database | same |
-| Hand-off views read back, Liberty held against the block | pass on the final ECO database: all six views read back, models within the 20 ps tolerance of the block on the compared ports at ss and ff | make views, r11, ee27bfa |
+| Hand-off views read back, Liberty held against the block | pass on the final ECO database: all six views read back, models within the 20 ps tolerance of the block on the compared ports at ss and ff | make views, r14, 7f16233 |
 
 ## Tools
 
