@@ -804,7 +804,14 @@ what only the routed design shows, as run r05's sign-off found it:
   are the router's behaviour and no setting of the flow reaches them, so
   the ECO keeps the reroute: it routes every clock net longer than 200 um
   that runs over a tenth of its span on met1 and met2 again with clock
-  layers met3 to met4.
+  layers met3 to met4. That reroute is incremental as well, and in run r14
+  it left 83 of the 158 nets it rerouted over a tenth of their span on
+  met1 and met2, among them the scan trunk's first net (1,616 um of a
+  900 um span), whose repeater input then slewed 0.836 ns at ss and
+  failed sign-off's electrical check. On r14's tree-stage database the
+  global route gave that net 48 um of met1 and met2 guides and the stock
+  antenna repair 1,563 um (trials r14g and r14s, ``runs/r14_clean.rst``).
+  The reroute does not yet do what it is for; this is open.
 - Antenna diodes on clock nets. The 30% margin pass at global route put up
   to 93 diodes on one SRAM clock net (the SRAMs' clock pins have a small
   gate area); the stage removes them from every clock net that it routes

@@ -186,8 +186,8 @@ incremental repairs) already give the net 820 of 1,557 um on met1 and met2.
 The global route itself keeps the clock layer range on it (trial r14g
 below), so one of the incremental reroutes after it moved the net down,
 as the design plan (Closure on the routed database) records of the antenna
-repair's reroute in run r08; which one was not isolated for this net.
-The ECO then removes the wire and routes the net again, but the new wire
+repair's reroute in run r08. Trial r14s below shows it for this net. The
+ECO then removes the wire and routes the net again, but the new wire
 takes the same layers (``FLW-0980``), for this net and for 82 others. In
 r11 the same net passed the limit; its route was not read then.
 
@@ -217,6 +217,32 @@ drive register or SRAM clock pins, and the global router keeps its clock
 layer range only for clock nets without such a pin. The 6-thread session went
 on to a detailed route, which was stopped unfinished once the congestion
 figures showed that the range had been in force all along.
+
+Trial r14s: the stage's steps one at a time
+-------------------------------------------
+
+r14's ``4_cts.odb`` in one session on 2 threads: the global route as in
+r14g, then the stock antenna repair (``repair_antennas -iterations 5``),
+then ``flow/post_route.tcl``'s pass with a 30% margin, the guides read
+after each step. The flow's repairs between the route and the antenna
+repair were left out, so the counts differ from the flow's. Guide length
+on met1 and met2 against all guides:
+
+=============================== ============== ============== ==============
+Net                             global route   antenna repair margin pass
+=============================== ============== ============== ==============
+``clk_scan_root_net``           48 of 1,218    1,563 of 2,357 428 of 1,527
+``clk_trunk_corr_repeater_net`` 60 of 1,885    60 of 1,885    60 of 1,885
+``clk_trunk_corr_net``          24 of 981      24 of 981      189 of 1,113
+=============================== ============== ============== ==============
+
+The antenna repair (305 jumpers and 3,520 diodes in its first round here)
+routes the nets it touches again, and that reroute does not keep the clock
+layer range: ``clk_scan_root_net`` doubled its guides and went onto met1
+and met2. The ECO's own reroute of clock nets is an incremental route of
+the same kind, which fits ``FLW-0980``'s 83 nets still low. A fix must
+either keep clock nets out of these incremental reroutes or make the
+scan trunk's stages short enough that its slew holds on the thin layers.
 
 Core clock by branch
 --------------------
@@ -274,12 +300,12 @@ skew at ss (ns)         0.999                0.779                0.640
 Next
 ----
 
-- The scan trunk's first net: find which incremental reroute after the
-  global route puts it on met1 and met2, and why the ECO's reroute of
-  clock nets on the thin layers leaves 83 of 158 there (trial r14g shows
-  that the global route alone keeps them up). A repeater halfway along the
-  897 um from ``clk_scan_root`` to ``clk_scan_trunk_1`` would halve the
-  wire that the slew rests on, at a cost to the shift-mode balance that
-  the shift round repairs.
+- The scan trunk's first net: the antenna repair's incremental reroute
+  puts it on met1 and met2 (trial r14s), and the ECO's reroute, of the
+  same kind, leaves it and 82 other clock nets there. Either keep clock
+  nets out of those reroutes, or give the scan trunk a third repeater so
+  that no stage spans 900 um (``flow/cts.tcl`` places two, at a third and
+  two thirds of the way to the rx mux), at a cost to the shift-mode
+  balance that ``flow/shift_hold.tcl`` repairs.
 - The clock window: the correlation branch is the latest and spreads
   0.50 ns; the skew is 0.04 ns over the limit.

@@ -17,7 +17,7 @@ The integration notes for the chip are in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.1 is the commit tagged `v1.1`, which lands run r14's record,
+**Release 1.1 is commit 9e611dc (tagged `v1.1`), which lands run r14's record,
 and it is not signed off.** Its layout is that of run r14
 (`runs/r14_clean.rst`), the clean run: one `make signoff JOBS=14` from a
 fresh clone of commit 7f16233 with an empty build folder and an empty
@@ -98,7 +98,7 @@ does not pass stand in `signoff/pending`.
     make ci           # what CI runs: model self-test, bench and mutants,
                       # coverage and four-state check, beside the flow
                       # through global placement with scan stitching, early
-                      # sign-off and floorplan check (about 16 min)
+                      # sign-off and floorplan check (16 to 19 min)
     make bench        # the eleven testbench runs through signoff
     make flow-place   # synthesis through detailed placement in build/flow
     make flow-cts     # the clock trees, then flow/shift_hold.tcl (shift-mode
@@ -121,17 +121,17 @@ does not pass stand in `signoff/pending`.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 CI runs its function checks and its flow side by side. Its last rehearsal
-on a clean clone with an empty HOME (commit ee27bfa, while the machine also
-ran run r11's placement and tree stage) passed in 1,028 s (17 minutes),
-and at commit 988aa9c, after the release, in 965 s, against a 20-minute
-aim; on an otherwise idle machine (commit bc1877c) it
-took 948 s, of which global placement took 9.4 minutes of the flow side. Build output goes to
+on a clean clone with an empty HOME, at commit 9e611dc (release 1.1's
+record), passed in 1,116 s (19 minutes) while the machine also ran a
+2-thread routing trial, against a 20-minute aim; global placement took
+687 s of the flow side. Earlier rehearsals: 965 s at commit 988aa9c,
+1,028 s at ee27bfa, 948 s on an otherwise idle machine at bc1877c. Build output goes to
 `build/`, which may be a link to a cache folder.
 
-These commands were tried in order as a new user would for release 1.0:
-`.ci/run` in one fresh clone with an empty HOME, and `make signoff`, then
-`make clock-report` and `make flow-image` in another (run r11). Each ran as
-described; `make signoff` exits non-zero since sign-off failed, and
+These commands were tried in order as a new user would for release 1.1:
+`make signoff`, then `make clock-report` and `make flow-image`, in one
+fresh clone with an empty HOME (run r14), and `.ci/run` in another. Each
+ran as described; `make signoff` exits non-zero since sign-off failed, and
 `make clock-report` since the clock window is missed.
 
 `make signoff` passes only if sign-off ends in SIGNOFF PASS or SIGNOFF OPEN
