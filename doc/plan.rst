@@ -811,7 +811,9 @@ what only the routed design shows, as run r05's sign-off found it:
   failed sign-off's electrical check. On r14's tree-stage database the
   global route gave that net 48 um of met1 and met2 guides and the stock
   antenna repair 1,563 um (trials r14g and r14s, ``runs/r14_clean.rst``).
-  The reroute does not yet do what it is for; this is open.
+  The reroute does not yet do what it is for; this is open. In trial
+  r14i the ECO's way of marking a net for the incremental router
+  (reconnecting its driver) gave ``GRT-0009 rerouting 0 nets``.
 - Antenna diodes on clock nets. The 30% margin pass at global route put up
   to 93 diodes on one SRAM clock net (the SRAMs' clock pins have a small
   gate area); the stage removes them from every clock net that it routes

@@ -239,10 +239,20 @@ Net                             global route   antenna repair margin pass
 The antenna repair (305 jumpers and 3,520 diodes in its first round here)
 routes the nets it touches again, and that reroute does not keep the clock
 layer range: ``clk_scan_root_net`` doubled its guides and went onto met1
-and met2. The ECO's own reroute of clock nets is an incremental route of
-the same kind, which fits ``FLW-0980``'s 83 nets still low. A fix must
+and met2. The ECO's own reroute of clock nets is an incremental route as well
+(see trial r14i below). A fix must
 either keep clock nets out of these incremental reroutes or make the
 scan trunk's stages short enough that its slew holds on the thin layers.
+
+Trial r14i, the same session's start on 6 threads, then the ECO's way of
+marking a net for an incremental reroute: ``global_route
+-start_incremental``, the driver pin of ``clk_scan_root_net`` disconnected
+and connected to the same net again, ``global_route -end_incremental
+-verbose``. The router reported ``GRT-0009 rerouting 0 nets``, and the
+guides stayed as they were. If the ECO's reroute (``flow/eco.tcl``, which
+marks its nets the same way) fares the same, it only removes the wires,
+and its detailed route lays them again along the old guides, which would
+explain ``FLW-0980``'s 83 nets. Not yet shown inside the ECO itself.
 
 Core clock by branch
 --------------------
@@ -301,8 +311,9 @@ Next
 ----
 
 - The scan trunk's first net: the antenna repair's incremental reroute
-  puts it on met1 and met2 (trial r14s), and the ECO's reroute, of the
-  same kind, leaves it and 82 other clock nets there. Either keep clock
+  puts it on met1 and met2 (trial r14s), and the ECO's reroute leaves it
+  and 82 other clock nets there, perhaps since reconnecting a driver marks
+  no net for the router (trial r14i). Either keep clock
   nets out of those reroutes, or give the scan trunk a third repeater so
   that no stage spans 900 um (``flow/cts.tcl`` places two, at a third and
   two thirds of the way to the rx mux), at a cost to the shift-mode
