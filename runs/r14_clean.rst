@@ -253,6 +253,11 @@ guides stayed as they were. If the ECO's reroute (``flow/eco.tcl``, which
 marks its nets the same way) fares the same, it only removes the wires,
 and its detailed route lays them again along the old guides, which would
 explain ``FLW-0980``'s 83 nets. Not yet shown inside the ECO itself.
+Two other ways of marking the net were tried in a further session on 8
+threads, after the stock antenna repair had moved it to 1,563 um of met1
+and met2: the driver moved to a temporary net and back, and
+``grt::add_net_to_route``. Each gave ``GRT-0009 rerouting 0 nets`` or left
+the guides unchanged (1,563 of 2,357 um on met1 and met2).
 
 Core clock by branch
 --------------------
