@@ -31,7 +31,9 @@ r14 is the clean run of 7f16233 (release 1.1), routing and ECO on 14
 threads; r14g its tree-stage database routed globally with the clock
 layer range set again, on 4 threads, and r14s the same route followed by
 the two antenna repairs, on 2 threads, and r14i the same route followed
-by an incremental reroute of one net, marked as the ECO marks it, on 6.
+by an incremental reroute of one net, marked as the ECO marks it, on 6
+(and two other markings, on 8); r14f r14s followed by a full global
+route, on 8.
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10, r11 and r14 they are sign-off's, in func mode on its own
@@ -79,4 +81,5 @@ r14   7f16233 6     GDS (ECO)          +0.99    0        +0.15    0 / n/r   0   
 r14g  7f16233 6     global route       n/r      n/r      n/r      0         n/a   5.728            ``r14_clean.rst``
 r14s  7f16233 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r14_clean.rst``
 r14i  7f16233 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r14_clean.rst``
+r14f  7f16233 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r14_clean.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

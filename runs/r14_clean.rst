@@ -259,6 +259,12 @@ and met2: the driver moved to a temporary net and back, and
 ``grt::add_net_to_route``. Each gave ``GRT-0009 rerouting 0 nets`` or left
 the guides unchanged (1,563 of 2,357 um on met1 and met2).
 
+Trial r14f, on 8 threads: r14s's steps, then a full global route again
+(``-allow_congestion``) with the diodes in place. The clock nets went back
+up (``clk_scan_root_net``: 36 of 1,087 um on met1 and met2), but 621 nets
+then broke an antenna rule (725 pins), since the diodes had been placed
+for the earlier routes; a further repair would reroute incrementally again.
+
 Core clock by branch
 --------------------
 
