@@ -759,8 +759,11 @@ of the pin, through ten data buffers, and at sign-off the rx port register
 of chain 0 was clocked 2.24 ns after the mean of the scan port registers
 (limit 1.2 ns). The clock-tree step now removes those buffers and builds a
 scan clock trunk: a clkbuf_16 at the pin drives the core and ro muxes
-beside it, and a trunk wire on the ``clock_trunk`` rule, with a clkbuf_16
-repeater at each third, reaches the rx mux. Its cells are dont_touch, so
+beside it, and a trunk wire on the ``clock_trunk`` rule, with clkbuf_16
+repeaters no more than 700 um apart (three over its 2.8 mm since the
+commit after cfba6fd; two, at its thirds, until run r14, whose first
+900 um stage slewed 0.836 ns at ss once routed on met1 and met2),
+reaches the rx mux. Its cells are dont_touch, so
 no later repair changes them. Its nets are not, since the antenna repair
 after global routing must add diodes to them (with the nets dont_touch too,
 it stopped with ODB-0373 in the first attempt of run r10). On the r08 placement (clock-tree trial s1) the
@@ -814,6 +817,16 @@ what only the routed design shows, as run r05's sign-off found it:
   The reroute does not yet do what it is for; this is open. In trial
   r14i the ECO's way of marking a net for the incremental router
   (reconnecting its driver) gave ``GRT-0009 rerouting 0 nets``.
+  Since the commit after cfba6fd the base flow keeps the trunk nets out
+  of the antenna repair at global route: ``flow/post_route.tcl`` runs
+  both passes itself with the 54 nets of the ``clock_trunk`` rule set
+  aside as special nets, and their diodes come after detailed routing,
+  where the repair does not route a net again globally. On cfba6fd's
+  tree-stage database the stock repair moved five trunk nets onto 455
+  to 2,988 um of met1 and met2 guides, and with the nets set aside none
+  moved (trials r15a to r15d, ``runs/r15_trials.rst``). The ECO's
+  reroute stays for the other clock nets until a run shows what it
+  still does.
 - Antenna diodes on clock nets. The 30% margin pass at global route put up
   to 93 diodes on one SRAM clock net (the SRAMs' clock pins have a small
   gate area); the stage removes them from every clock net that it routes

@@ -90,3 +90,6 @@ export POST_GLOBAL_ROUTE_TCL = $(ONYX_FLOW)/post_route.tcl
 # The overflow at the SRAM pin edges fell steadily over the stock 30 rip-up
 # rounds (run r04: 3 gcells left); more rounds let it reach zero.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# The antenna repair at global route runs in flow/post_route.tcl, which
+# keeps the clock trunk's nets out of it; the stock pass is skipped.
+export SKIP_ANTENNA_REPAIR = 1

@@ -501,12 +501,19 @@ set ro_root [buffer_loads $ro_root clk_root_ro]
 # placement estimate, and put the rx port registers 2.24 ns from the mean
 # of the scan port registers. Those buffers are removed here. A clkbuf_16
 # at the pin drives the core and ro muxes beside it, and a trunk on the
-# clock layers with a clkbuf_16 repeater at each third reaches the rx mux.
+# clock layers with clkbuf_16 repeaters evenly spaced, no two stages over
+# SCAN_TRUNK_SPACING apart and at least three stages, reaches the rx mux.
+# In run r14 the trunk had three stages of about 900 um; the first net
+# was moved onto met1 and met2 by the antenna repair's reroute (1,708 um
+# routed) and slewed 0.836 ns at ss into the next repeater, against
+# 0.75 ns. SCAN_TRUNK_SPACING of 700 um keeps such a stage within the
+# limit on the thin layers as well.
 # Its cells stay dont_touch, so later data repairs leave them as built. Their
 # supply pins are tied first: in run r10 the later global_connect calls left
 # these three cells, the only ones still dont_touch, on no supply net.
 # The nets must not be dont_touch: the antenna repair after global routing
 # stops with ODB-0373 on a diode for a dont_touch net.
+set SCAN_TRUNK_SPACING 700
 set scan_net [[$block findBTerm scan_clk] getNet]
 set scan_pins {}
 foreach port {core_clk rx_clk ro_clk} {
@@ -555,11 +562,14 @@ set scan_root [add_clock_cell clk_scan_root clkbuf_16 [expr {$pin_x / double($db
 [dict get $scan_pins ro_clk] connect $scan_root
 lassign [location [[dict get $scan_pins rx_clk] getInst]] rx_x rx_y
 lassign [location [[$scan_root getFirstOutput] getInst]] root_x root_y
+set parts [expr {max(3, int(ceil([distance [list $root_x $root_y] [list $rx_x $rx_y]] / double($SCAN_TRUNK_SPACING))))}]
 set scan_trunk $scan_root
-foreach part {1 2} {
+for {set part 1} {$part < $parts} {incr part} {
   set scan_trunk [add_clock_cell clk_scan_trunk_$part clkbuf_16 \
-    [expr {$root_x + ($rx_x - $root_x) * $part / 3.0}] [expr {$root_y + ($rx_y - $root_y) * $part / 3.0}] $scan_trunk]
+    [expr {$root_x + ($rx_x - $root_x) * $part / double($parts)}] \
+    [expr {$root_y + ($rx_y - $root_y) * $part / double($parts)}] $scan_trunk]
 }
+utl::info FLW 1023 "scan_clk trunk: [expr {$parts - 1}] repeaters over [format %.0f [distance [list $root_x $root_y] [list $rx_x $rx_y]]] um."
 [dict get $scan_pins rx_clk] connect $scan_trunk
 global_connect
 set_dont_touch [get_cells {clk_scan_root clk_scan_trunk_*}]

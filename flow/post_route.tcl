@@ -19,14 +19,53 @@ foreach net [$block getNets] {
 utl::info FLW 951 "$renamed nets renamed apart from the cells of the same name."
 
 # ANTENNAS
-# The stock pass repairs with no margin. A second pass with a 30% margin on
-# the ratio leaves room for the wires that detailed routing moves.
+# The flow's own pass (SKIP_ANTENNA_REPAIR in config.mk) runs here
+# instead, first with no margin, then with a 30% margin on the ratio, which
+# leaves room for the wires that detailed routing moves.
+#
+# The clock trunk's nets (those that flow/cts.tcl gave the clock_trunk
+# rule: trunk, hub, side and scan trunk stages) are set aside as special
+# nets while both passes run, so that the repair neither checks nor
+# reroutes them, and are back to normal before the database is written.
+# The repair's own reroute of a net that it gives a diode does not keep
+# the clock layer range: on the tree-stage database of this flow the
+# stock pass moved clk_scan_root_net from 55 to 1,635 um of met1 and met2
+# guides, clk_trunk_corr_1_repeater_net from 28 to 2,332 um and
+# clk_trunk_west_net from 28 to 1,159 um, and with the trunk nets set
+# aside every one kept its guides (trials r15a to r15d, runs/r15_trials.rst).
+# Their antenna rules are then met after detailed routing, where the
+# repair adds diodes to routed nets without routing them globally again.
+# The antenna checker lists the nets it checks once per session, at its
+# first call, so the nets are set aside before the first pass.
 #
 # A slew repair here (repair_design with a 20% margin on the global-route
 # parasitics, before or after the diodes) was tried in run r05 and stopped
 # the stage three times: after the antenna repair with EST-0104
 # (inconsistent parasitics state), before it with GRT-0029 on a new repair
 # buffer's pin. Slew is left to the flow's own repairs.
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(trunk_|scan_|side_\w+_\d+$)} [$inst getName]]} {
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+        lappend trunk_nets [$pin getNet]
+      }
+    }
+  }
+}
+if {[llength $trunk_nets] == 0} {
+  utl::error FLW 1024 "No clock trunk net found to set aside for the antenna repair."
+}
+foreach net $trunk_nets {
+  $net setSpecial
+}
+utl::info FLW 1025 "[llength $trunk_nets] clock trunk nets set aside for the antenna repair."
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+foreach net $trunk_nets {
+  $net clearSpecial
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log

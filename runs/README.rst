@@ -33,7 +33,11 @@ layer range set again, on 4 threads, and r14s the same route followed by
 the two antenna repairs, on 2 threads, and r14i the same route followed
 by an incremental reroute of one net, marked as the ECO marks it, on 6
 (and two other markings, on 8); r14f r14s followed by a full global
-route, on 8.
+route, on 8. r15a to r15d are antenna-repair trials on the tree-stage
+database of a build of cfba6fd (4 to 8 threads), r15t the tree stage with
+the scan trunk's third repeater on that build's placement (3 threads, 8
+for the shift-mode balance), and r15e the global-route stage of the next
+commit's flow on r15t's database (6 threads).
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10, r11 and r14 they are sign-off's, in func mode on its own
@@ -82,4 +86,9 @@ r14g  7f16233 6     global route       n/r      n/r      n/r      0         n/a 
 r14s  7f16233 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r14_clean.rst``
 r14i  7f16233 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r14_clean.rst``
 r14f  7f16233 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r14_clean.rst``
+r15a  cfba6fd 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r15_trials.rst``
+r15b  cfba6fd 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r15_trials.rst``
+r15c  cfba6fd 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r15_trials.rst``
+r15d  cfba6fd 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r15_trials.rst``
+r15t  cfba6fd 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r15_trials.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================
