@@ -760,8 +760,8 @@ of chain 0 was clocked 2.24 ns after the mean of the scan port registers
 (limit 1.2 ns). The clock-tree step now removes those buffers and builds a
 scan clock trunk: a clkbuf_16 at the pin drives the core and ro muxes
 beside it, and a trunk wire on the ``clock_trunk`` rule, with clkbuf_16
-repeaters no more than 700 um apart (three over its 2.8 mm since the
-commit after cfba6fd; two, at its thirds, until run r14, whose first
+repeaters no more than 700 um apart (three over its 2.8 mm since commit
+a82d232; two, at its thirds, until run r14, whose first
 900 um stage slewed 0.836 ns at ss once routed on met1 and met2),
 reaches the rx mux. Its cells are dont_touch, so
 no later repair changes them. Its nets are not, since the antenna repair
@@ -817,10 +817,11 @@ what only the routed design shows, as run r05's sign-off found it:
   The reroute does not yet do what it is for; this is open. In trial
   r14i the ECO's way of marking a net for the incremental router
   (reconnecting its driver) gave ``GRT-0009 rerouting 0 nets``.
-  Since the commit after cfba6fd the base flow keeps the trunk nets out
-  of the antenna repair at global route: ``flow/post_route.tcl`` runs
-  both passes itself with the 54 nets of the ``clock_trunk`` rule set
-  aside as special nets, and their diodes come after detailed routing,
+  Since commit a82d232 the base flow keeps the trunk nets out of the
+  antenna repair at global route: ``flow/post_route.tcl`` runs both
+  passes itself with the 54 nets that carry a non-default rule before
+  global routing (the trunk stages and the tree roots) set aside as
+  special nets, and their diodes come after detailed routing,
   where the repair does not route a net again globally. On cfba6fd's
   tree-stage database the stock repair moved five trunk nets onto 455
   to 2,988 um of met1 and met2 guides, and with the nets set aside none

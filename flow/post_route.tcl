@@ -23,10 +23,11 @@ utl::info FLW 951 "$renamed nets renamed apart from the cells of the same name."
 # instead, first with no margin, then with a 30% margin on the ratio, which
 # leaves room for the wires that detailed routing moves.
 #
-# The clock trunk's nets (those that flow/cts.tcl gave the clock_trunk
-# rule: trunk, hub, side and scan trunk stages) are set aside as special
-# nets while both passes run, so that the repair neither checks nor
-# reroutes them, and are back to normal before the database is written.
+# The clock nets that carried a non-default rule before global routing
+# (flow/pre_route.tcl lists them: the trunk, hub, side and scan trunk
+# stages of flow/cts.tcl and the tree builder's root nets) are set aside as special nets while both passes
+# run, so that the repair neither checks nor reroutes them, and are back
+# to normal before the database is written.
 # The repair's own reroute of a net that it gives a diode does not keep
 # the clock layer range: on the tree-stage database of this flow the
 # stock pass moved clk_scan_root_net from 55 to 1,635 um of met1 and met2
@@ -44,22 +45,26 @@ utl::info FLW 951 "$renamed nets renamed apart from the cells of the same name."
 # (inconsistent parasitics state), before it with GRT-0029 on a new repair
 # buffer's pin. Slew is left to the flow's own repairs.
 set trunk_nets {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk_|scan_|side_\w+_\d+$)} [$inst getName]]} {
-    foreach pin [$inst getITerms] {
-      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
-        lappend trunk_nets [$pin getNet]
-      }
-    }
+foreach name $::onyx_ruled_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet ${name}_net]
+  }
+  if {$net eq "NULL"} {
+    utl::warn FLW 1024 "Net $name, ruled before global routing, is gone."
+    continue
+  }
+  if {![$net isSpecial]} {
+    lappend trunk_nets $net
   }
 }
 if {[llength $trunk_nets] == 0} {
-  utl::error FLW 1024 "No clock trunk net found to set aside for the antenna repair."
+  utl::error FLW 1026 "No ruled clock net found to set aside for the antenna repair."
 }
 foreach net $trunk_nets {
   $net setSpecial
 }
-utl::info FLW 1025 "[llength $trunk_nets] clock trunk nets set aside for the antenna repair."
+utl::info FLW 1025 "[llength $trunk_nets] ruled clock nets set aside for the antenna repair."
 repair_antennas -iterations 5
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

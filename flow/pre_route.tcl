@@ -11,3 +11,16 @@ source $::env(ONYX_FLOW)/padding.tcl
 foreach {layer share} {met1 0.6 met2 0.35 met3 0.35 met4 0.1} {
   set_global_routing_layer_adjustment $layer $share
 }
+
+# RULED NETS
+# The nets with a non-default rule (the clock trunk's stages from
+# flow/cts.tcl and the tree builder's root nets), named before global
+# routing, which can take a rule off a net for congestion (GRT-0273).
+# flow/post_route.tcl keeps them out of the antenna repair.
+set ::onyx_ruled_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ::onyx_ruled_nets [$net getName]
+  }
+}
+utl::info FLW 1016 "[llength $::onyx_ruled_nets] nets with a non-default rule before global routing."

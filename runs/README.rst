@@ -36,8 +36,8 @@ by an incremental reroute of one net, marked as the ECO marks it, on 6
 route, on 8. r15a to r15d are antenna-repair trials on the tree-stage
 database of a build of cfba6fd (4 to 8 threads), r15t the tree stage with
 the scan trunk's third repeater on that build's placement (3 threads, 8
-for the shift-mode balance), and r15e the global-route stage of the next
-commit's flow on r15t's database (6 threads).
+for the shift-mode balance), and r15e the global-route stage of commit
+a82d232 on r15t's database (6 threads).
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10, r11 and r14 they are sign-off's, in func mode on its own
@@ -91,4 +91,5 @@ r15b  cfba6fd 6     global route       n/r      n/r      n/r      n/r       n/a 
 r15c  cfba6fd 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r15_trials.rst``
 r15d  cfba6fd 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r15_trials.rst``
 r15t  cfba6fd 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r15_trials.rst``
+r15e  a82d232 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r15_trials.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

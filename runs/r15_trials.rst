@@ -49,15 +49,14 @@ of the repair (``repair_antennas -iterations 5``, then ``-ratio_margin
   see whether the nets go low because the diodes' legalization moves the
   trunk cells. Three cells moved all the same, and the nets went as low
   as in r15a. Not the cause either.
-- r15a set aside: the 54 nets that carry the ``clock_trunk`` rule set as
-  special nets during both passes, which the antenna checker and the
-  incremental router pass over. Every trunk net kept its guides. The 49
-  nets left breaking a rule include the trunk nets, which were not
-  repaired.
+- r15a set aside: every net of signal type CLOCK set as a special net
+  during both passes, which the antenna checker and the incremental
+  router pass over. Every trunk net kept its guides. The 49 nets left
+  breaking a rule include clock nets, which were not repaired.
 
 Two ways of letting the repair handle the trunk nets on the clock layers
-failed. r15b (6 threads): the data nets repaired first with the trunk
-nets set aside, then the trunk nets with the signal range narrowed to
+failed. r15b (6 threads): the data nets repaired first with the 54 nets
+that carry a non-default rule set aside, then the trunk nets with the signal range narrowed to
 met3 to met4 (``set_routing_layers -signal met3-met4``) for the repair:
 the second repair found 0 violations and changed nothing, while
 ``check_antennas`` listed 16 trunk nets, since the checker lists the
@@ -70,10 +69,15 @@ result: the trunk nets unrepaired, 19 nets breaking a rule.
 What the flow does now
 ----------------------
 
-From the commit after cfba6fd, ``flow/post_route.tcl`` runs both
-antenna passes at global route itself (``SKIP_ANTENNA_REPAIR = 1`` skips
-the stock one) with the clock trunk's nets set aside, before the
-checker's first call, and back to normal before the database is written.
+``flow/post_route.tcl`` now runs both antenna passes at global route
+itself (``SKIP_ANTENNA_REPAIR = 1`` skips the stock one) with the ruled
+clock nets set aside, before the checker's first call, and back to
+normal before the database is written. Commit a82d232 chose the nets by
+their driver's name (42 nets: the trunk, hub, side and scan trunk
+stages; its message says 54); the commit after it takes every net that
+carries a non-default rule before global routing (54 nets on r15t's
+database: those 42, the rx and ro root nets and the tree builder's root
+nets), as ``flow/pre_route.tcl`` lists them.
 Their antenna rules are met after detailed routing, where the flow's
 repair (``detail_route.tcl``) and the ECO's finish add diodes to routed
 nets. The global router builds no new route for a net that already has
@@ -105,3 +109,13 @@ After the balance: 5.383, 5.296 and 5.375 ns against 5.300, 5.203 and
 5.293 ns. Shift-mode slack after the tree stage is unchanged: setup
 7.034 ns at ss and 10.596 ns at ff, hold 0.298 ns at ss and 0.100 ns at
 ff, in both builds.
+
+Trial r15e: the global-route stage of commit a82d232 (``do-5_1_grt`` on
+r15t's database, 6 threads, 9 min 28 s). ``FLW-1025``: 42 clock trunk
+nets set aside. The repair put in 283 jumpers and 3,450 diodes in its
+first round. Every net driven by a trunk, hub, side, scan trunk or tree
+root cell (48 nets) kept its guides on met3 and met4; the four over a
+tenth of their length on met1 and met2 are short nets whose guides are
+pin access (28 of 83 um to 41 of 393 um). After the margin pass 21
+nets broke a rule on the global routes, 14 of them trunk nets set aside,
+left to the repair after detailed routing.
