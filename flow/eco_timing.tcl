@@ -21,7 +21,9 @@
 #      (262 fF against 81 fF). Such nets get an estimate of their wire
 #      capacitance from their pins' spread, and repair_design runs again,
 #      until no net is left without one. A net whose extracted wire still
-#      slews past a tightened limit is then split by a repeater.
+#      slews past a tightened limit is then split by a repeater, and a
+#      macro output pin loaded over 80% of its limit gets a buffer beside
+#      it (2b).
 #   3. repair_timing for hold with ECO_HOLD_MARGIN at all three corners.
 #   4. Legalization of the new and resized cells alone, every other cell
 #      locked; the wires of each net whose pins changed or moved are
@@ -350,6 +352,92 @@ proc split_long_nets {} {
   return $count
 }
 if {[split_long_nets]} {
+  repair_electrical
+}
+
+# 2b. MACRO OUTPUT LOAD
+# The SRAM views limit each output pin to 27.56 fF (max_capacitance).
+# repair_design cannot resize a macro, and judges a net on its own
+# estimate, not on the routed wire: in run r15 the net of
+# u_hist3/u_macro/dout1[25] (108 um of wire to one scan flop and a diode)
+# read 30.1 fF at ss at sign-off while this stage left it alone. Each
+# macro output pin whose extracted load at any corner is over
+# MACRO_LOAD_SHARE of its limit takes a buf_4 beside the pin, just
+# outside the macro, which then drives the net's loads, diodes included.
+set ::MACRO_LOAD_SHARE 0.8
+
+proc loaded_macro_pins {} {
+  set pins {}
+  foreach inst $::macros {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      if {$pin eq "" || $pin eq "NULL"} {
+        utl::error FLW 1027 "Macro output pin $name not found in the timing graph."
+      }
+      dict set pins $name $iterm
+    }
+  }
+  # The SDC sets no capacitance limit, so a design limit at the share of
+  # the SRAMs' 27.56 fF lists every pin over it; only macro pins are kept,
+  # and the limit is lifted again after (1 pF, over every cell's own).
+  set_max_capacitance [expr {$::MACRO_LOAD_SHARE * 0.02756}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_max_capacitance 1.0 [current_design]
+  set loaded {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    if {[dict exists $pins $pin]} {
+      dict set loaded $pin [dict get $pins $pin]
+    }
+  }
+  return $loaded
+}
+
+proc buffer_macro_pin {iterm index} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set macro [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gap [expr {10 * $dbu}]
+  set edges [list [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}] \
+                  [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}]]
+  switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
+    0 { set y [expr {[$macro yMin] - $gap}] }
+    1 { set y [expr {[$macro yMax] + $gap}] }
+    2 { set x [expr {[$macro xMin] - $gap}] }
+    3 { set x [expr {[$macro xMax] + $gap}] }
+  }
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      utl::error FLW 1028 "Macro pin buffer: load $name not found."
+    }
+    lappend loads $pin
+  }
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  set name macro_load_$::env(ONYX_TIMING_MODE)_$index
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  return 1
+}
+
+set count 0
+dict for {name iterm} [loaded_macro_pins] {
+  utl::info FLW 1029 "$name: load over [expr {round(100 * $::MACRO_LOAD_SHARE)}]% of 27.56 fF on the extraction."
+  incr count [buffer_macro_pin $iterm $count]
+}
+utl::info FLW 1030 "$count macro output pins given a buffer."
+if {$count} {
   repair_electrical
 }
 
