@@ -19,6 +19,15 @@ clean run (one ``make signoff`` from a fresh clone), whose sign-off ended
 SIGNOFF FAIL, with the items under `Open items`_ still failing. Figures that
 rest on the typical-only SRAM models are marked as estimates.
 
+These notes stay on release 1.1 until the next release. Run r15, the clean
+run of commit 01b11b3 after it, closed r14's clock slew pin and failed
+sign-off's electrical check on one SRAM output instead
+(``u_hist3/u_macro/dout1[25]``, 30.1 fF against 27.56 fF at ss); its
+ECO, run again at commit ca31390 in a copy of its clone (run r15b, not a
+clean run), ended SIGNOFF PASS; both are recorded in
+``runs/r15_clean.rst``. Their port positions, outline and pins are those
+below; their clock insertion is 4.529 to 5.249 ns at ss (r15).
+
 Placement in the chip
 ---------------------
 

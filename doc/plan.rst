@@ -841,6 +841,12 @@ what only the routed design shows, as run r05's sign-off found it:
 - Slew, capacitance and fanout: ``repair_design`` with 10% and 15%
   margins, first on the extraction, then on placement estimates for the
   buffers that the first pass made.
+- SRAM output load. Each SRAM output pin may drive 27.56 fF (its view's
+  limit); ``repair_design`` cannot resize a macro and judges a net on its
+  own estimate, so in run r15 ``u_hist3/u_macro/dout1[25]`` (108 um to one
+  flop) reached 30.1 fF at sign-off. Since commit ca31390 each timing
+  round gives a macro output pin loaded over 80% of its limit on the
+  extraction a buf_4 just outside the macro (five pins in run r15b).
 - Setup and hold at ss, tt and ff, with a hold margin of 0.15 ns (the
   repair reads placement estimates for the nets that are routed anew).
 

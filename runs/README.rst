@@ -37,10 +37,12 @@ route, on 8. r15a to r15d are antenna-repair trials on the tree-stage
 database of a build of cfba6fd (4 to 8 threads), r15t the tree stage with
 the scan trunk's third repeater on that build's placement (3 threads, 8
 for the shift-mode balance), and r15e the global-route stage of commit
-a82d232 on r15t's database (6 threads).
+a82d232 on r15t's database (6 threads). r15 is the clean run of 01b11b3, routing and
+ECO on 14 threads; r15b r15's ECO run again from its first stage at
+ca31390 in a copy of r15's clone, on 14 threads, then sign-off.
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
-reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10, r11 and r14 they are sign-off's, in func mode on its own
+reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10, r11, r14, r15 and r15b they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
@@ -92,4 +94,6 @@ r15c  cfba6fd 6     global route       n/r      n/r      n/r      n/r       n/a 
 r15d  cfba6fd 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r15_trials.rst``
 r15t  cfba6fd 6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r15_trials.rst``
 r15e  a82d232 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r15_trials.rst``
+r15   01b11b3 6     GDS (ECO)          +1.24    0        +0.15    0 / n/r   0     5.728            ``r15_clean.rst``
+r15b  ca31390 6     GDS (ECO)          +1.23    0        +0.15    n/r       0     5.728            ``r15_clean.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================
