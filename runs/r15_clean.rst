@@ -211,7 +211,9 @@ largest SRAM output load 22.86 fF at ss (``u_hist3/u_macro/dout1[24]``),
 against 27.56 fF. Own checks: 9 of 11 pass (scan capture 1,055 s),
 clock_insertion (4.529 to 5.248 ns at ss) and clock_skew (0.719 ns) open
 as ``signoff/pending`` says; gate enables +6.481, +6.529 and +6.584 ns.
-The hand-off views were still being built when this record was written.
+All six hand-off views read back (views check: 0 failed). ``make signoff``
+exited 0 at 03:49 UTC, since sign-off passed and every own check passed or
+stood as ``signoff/pending`` says.
 
 Worst slack from sign-off's reports (ns):
 

@@ -45,7 +45,8 @@ loaded over 80% of its limit on the ECO's extraction. Run r15b ran the
 ECO again at ca31390 on r15's base database in a copy of r15's clone and
 ended **SIGNOFF PASS**, 28 checks passed (`runs/r15_clean.rst`).
 Its own checks: 9 of 11, the same two clock rows pending (insertion 4.529 to
-5.248 ns, skew 0.719 ns at ss). r15b is not a clean run (its base flow was built at
+5.248 ns, skew 0.719 ns at ss); all six views read back; its `make signoff`
+exited 0. r15b is not a clean run (its base flow was built at
 01b11b3; ca31390 changes only the ECO's timing rounds), so it is not the
 closure's clean run and no release was made from it.
 
