@@ -11,8 +11,16 @@
 #      ran on the thin layers (run r05: the correlation gate's trunk net,
 #      953 um of 3.0 mm on met1 and met2). Every clock net longer than
 #      CLOCK_REROUTE_SPAN is routed again with clock layers met3 to met4.
+#      Nets with a non-default rule (the trunk, hub, side and tree-root
+#      nets that flow/pre_route.tcl lists) are left on their base route:
+#      the base flow lays them on met3 and met4 and keeps them out of the
+#      antenna repair at global route, and routing them again here only
+#      lengthened them (run r15: clk_trunk_west_net went from 1,030 to
+#      2,318 um of wire over an 828 um span, and the 639 sinks of the west
+#      trunk came 0.24 ns later at ss, which set the skew).
 #   2. Clock nets with a pin whose slew at the typical corner is over
-#      CLOCK_SLEW lose their antenna diodes and are routed again. Where such
+#      CLOCK_SLEW lose their antenna diodes and are routed again, but for
+#      the nets with a non-default rule, which are reported. Where such
 #      a net is a far-sink or SRAM branch, a clkbuf_16 goes at the centre of
 #      its loads (and more on the way if the wire is longer than
 #      REPEATER_SPACING), so that the long wire ends at one buffer input,
@@ -164,6 +172,10 @@ lassign [snapshot] ::cells_before ::nets_before
 # 1. CLOCK NETS ON THE THIN LAYERS
 set ::reroute {}
 set thin_total 0.0
+set ::ruled_kept {}
+proc is_ruled {net} {
+  return [expr {[$net getNonDefaultRule] ne "NULL"}]
+}
 foreach net [$::block getNets] {
   if {[$net getSigType] ne "CLOCK" || [net_span $net] < $::CLOCK_REROUTE_SPAN} continue
   set lengths [wire_lengths $net]
@@ -174,6 +186,11 @@ foreach net [$::block getNets] {
     }
   }
   if {$thin > 0.1 * [net_span $net]} {
+    if {[is_ruled $net]} {
+      lappend ::ruled_kept [$net getName]
+      utl::info FLW 1031 "[$net getName]: [format %.0f $thin] um of [format %.0f [net_span $net]] um span on met1 and met2, but it carries a non-default rule; kept on its base route."
+      continue
+    }
     lappend ::reroute $net
     set thin_total [expr {$thin_total + $thin}]
   }
@@ -312,8 +329,9 @@ proc remove_delay {inst} {
 
 # Only far-sink and SRAM branches take repeaters: they were padded with
 # delay cells to the latest branch at the tree stage, so a repeater's delay
-# is taken back from those cells. The trunk and tree nets are routed again
-# on met3 and met4 without their diodes, which adds no stage. (A first run
+# is taken back from those cells. The tree nets without a non-default rule
+# are routed again on met3 and met4 without their diodes, which adds no
+# stage; the nets with a rule keep their base route. (A first run
 # of this stage put repeaters on the trunk wires as well; the correlation
 # gate's three then made its 4,155 sinks 0.4 ns later and the skew 2.1 ns.)
 # The nets are chosen first and edited after, since the edits remove nets.
@@ -348,6 +366,11 @@ foreach entry $chosen {
   if {$net eq "NULL"} continue
   set driver [$net getFirstOutput]
   set branch [expr {$driver ne "NULL" && [regexp {^clk_(far|sram)_} [[$driver getInst] getName]]}]
+  if {!$branch && [is_ruled $net]} {
+    lappend ::ruled_kept [$net getName]
+    utl::info FLW 1032 "[$net getName]: $reason, but it carries a non-default rule; kept on its base route with its diodes."
+    continue
+  }
   if {!$branch} {
     remove_diodes $net
     lappend ::reroute $net
@@ -384,6 +407,7 @@ foreach entry $chosen {
     [$net getName] [expr {$::repeater_count - $count}] $taken [$buffer getName]]
 }
 utl::info FLW 986 "$delays_removed balancing delay cells removed in front of repeated branches."
+utl::info FLW 1033 "[llength [lsort -unique $::ruled_kept]] clock nets with a non-default rule kept on their base route."
 set ::reroute [lsort -unique $::reroute]
 foreach net $::reroute {
   remove_diodes $net
