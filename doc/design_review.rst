@@ -166,7 +166,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        r11 (trunk repeaters): 4.656 to 4.926 ns at the tree stage, 4.493 to
        5.273 ns routed. Run r14: the same at the tree stage, 4.628 to
        5.268 ns routed. Run r15: 4.655 to 4.926 ns at the tree stage,
-       4.529 to 5.249 ns routed; open
+       4.529 to 5.249 ns routed. Run r17: the same at the tree stage,
+       4.527 to 5.029 ns routed; open
    * - 16
      - Top-level tree nets (correlation 0.95 pF, fit 1.23 pF) slew 0.98 and
        1.26 ns at ss against 0.75 ns, and the leaf clock pins see 0.19 ns at
@@ -180,7 +181,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        0.77 ns at ss. Run r11 (trunk repeaters at 1,000 um): no clock pin
        in sign-off's electrical check, no leaf clock pin over the limit at
        tt (101 ps); closed in r11. Run r14: no tree net over the limit
-       (clock-pin slew 103 ps at tt); run r15: none (101 ps at tt)
+       (clock-pin slew 103 ps at tt); runs r15 and r17: none (101 ps at
+       tt)
    * - 17
      - One side buffer drives the correlation unit's seven SRAM clock pins
        (port 1 of the five history SRAMs, port 0 of ``u_derand`` and
@@ -194,8 +196,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - trial r08c: SRAM and far-sink branches at 3.35 to 3.55 ns at ss.
        Run r10: 4.344 to 4.852 ns at ss routed. Run r11: 4.493 to 5.043 ns
        at ss routed, no SRAM clock pin over the slew limit. Run r14: 4.685
-       to 5.093 ns, no SRAM clock pin over the limit. Run r15: no clock
-       pin over the limit
+       to 5.093 ns, no SRAM clock pin over the limit. Runs r15 and r17: no
+       clock pin over the limit; r17's SRAM and far-sink branches at 4.527
+       to 4.931 ns at ss
    * - 18
      - Single trunk wires of 2.2 to 2.5 mm reach 0.65 to 0.80 ns of slew at ss
        with a clkinv_16 (1.0 ns with r05's 953 um on met1 and met2), and the
@@ -216,7 +219,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        reroute. Run r15 (the ruled clock nets kept out of the antenna
        repair at global route, three scan trunk repeaters; trials r15a to
        r15e): no pin over 0.75 ns at ss, the scan trunk's first net 23 of
-       2,100 um on met1 and met2; closed in r15
+       2,100 um on met1 and met2; closed in r15. Run r17 (the ECO keeps
+       the ruled clock nets on their base route, commit b8f099e): no pin
+       over 0.75 ns at ss
    * - 19
      - Delay cells scale from ss to ff by 0.36 to 0.39, loaded clock
        inverters by 0.41 to 0.49 and wires not at all, so branches padded
@@ -228,7 +233,7 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - sign-off's slack check at ff, both modes
      - run r11: hold at ff +0.150 ns in func mode and in shift mode; run
        r14: +0.151 ns in both; run r15: +0.148 ns (func) and +0.130 ns
-       (shift)
+       (shift); run r17: +0.148 ns (func) and +0.140 ns (shift)
    * - 20
      - A clkbuf_1 padding cell driving a trunk clkinv_16 slews 0.75 to
        0.79 ns at ss and adds 0.2 ns of duty-cycle distortion.
@@ -236,8 +241,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - No clkbuf_1 as padding (``flow/post_cts.tcl``).
      - sign-off's electrical check
      - run r11: no clkbuf_1 padding, no clock pin over the slew limit;
-       run r14: no clkbuf_1 padding (its one slew pin is row 18's); run
-       r15: no clock pin over the slew limit
+       run r14: no clkbuf_1 padding (its one slew pin is row 18's); runs
+       r15 and r17: no clock pin over the slew limit
    * - 21
      - Duty-cycle distortion reaches the SRAMs, whose read data follows the
        falling clock edge: 0.08 to 0.69 ns of fall-versus-rise insertion by
@@ -261,7 +266,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        hold +0.150 ns at ff; run r14: mean scan_clk arrivals 5.383 (core),
        5.296 (rx) and 5.375 ns (ro) at the tree stage, shift hold
        +0.151 ns at ff; run r15 (three scan trunk repeaters): 5.300, 5.203
-       and 5.293 ns, shift hold +0.130 ns at ff
+       and 5.293 ns, shift hold +0.130 ns at ff; run r17: the same at the
+       tree stage, shift hold +0.140 ns at ff
    * - 23
      - The bus taps carry 192 sinks each (384 bus flops), not 96, and stand
        about 1.03 mm from the pin, not 0.75 mm.
@@ -269,7 +275,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - Correct the bus rows of the budget.
      - clock report by branch at the clock-tree stage
      - budget corrected (192 sinks each); run r11: 4.626 to 4.838 ns at ss
-       routed; run r14: 4.628 to 4.843 ns; run r15: 4.700 to 4.914 ns
+       routed; run r14: 4.628 to 4.843 ns; run r15: 4.700 to 4.914 ns;
+       run r17: 4.701 to 4.915 ns
    * - 24
      - The routed-drift estimate (0.12 ns) is not calibrated: from r05's tree
        stage to r07's routed database the latest sink moved 0.53 ns and skew
@@ -285,7 +292,12 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        the flow since commit 988aa9c) made it 1.081 ns: its pads came out
        0.2 to 0.5 ns later than reckoned. Run r14: 0.270 ns at the tree
        stage, 0.640 ns routed. Run r15: 0.271 ns at the tree stage,
-       0.719 ns routed; open
+       0.719 ns routed. Trials r16a to r16c: r15's drift came mostly from
+       the ECO, whose slew step routed the west trunk's first net again and
+       gave it a 2.3 mm detour that its later rounds kept (the west trunk
+       0.24 ns later); commit b8f099e keeps the ruled clock nets on their
+       base route. Run r17: 0.271 ns at the tree stage, 0.503 ns routed;
+       closed in r17 (no routed balance stage: trial r11b's stays off)
    * - 25
      - A tree of 20 sinks or fewer whose single top cell is the top inverter
        has an odd number of inversions and clocks its sinks on the wrong
@@ -296,8 +308,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - an inversion count on the clock-tree database (a scratch script in
        trial r08c; no project check yet)
      - trial r08c: every sink and gate clock pin sees an even count; runs
-       r11, r14 and r15: gate-level bench passes on the final netlist (22
-       of 22)
+       r11, r14, r15 and r17: gate-level bench passes on the final netlist
+       (22 of 22)
    * - 26
      - The trigger-primitive bus budgets do not chain between towers: a
        tower may put ``tp_out`` on its pin up to 6.9 ns after its clock

@@ -14,19 +14,13 @@ Each copy passes the bus on to the copy south of it. The function, the
 floorplan and the clock trunk are in the design plan, and the ports and
 registers in the interface notes (*Onyx-CLU interface*).
 
-The block is not signed off. Release 1.1 is the layout of run r14, the
-clean run (one ``make signoff`` from a fresh clone), whose sign-off ended
-SIGNOFF FAIL, with the items under `Open items`_ still failing. Figures that
-rest on the typical-only SRAM models are marked as estimates.
-
-These notes stay on release 1.1 until the next release. Run r15, the clean
-run of commit 01b11b3 after it, closed r14's clock slew pin and failed
-sign-off's electrical check on one SRAM output instead
-(``u_hist3/u_macro/dout1[25]``, 30.1 fF against 27.56 fF at ss); its
-ECO, run again at commit ca31390 in a copy of its clone (run r15b, not a
-clean run), ended SIGNOFF PASS; both are recorded in
-``runs/r15_clean.rst``. Their port positions, outline and pins are those
-below; their clock insertion is 4.529 to 5.249 ns at ss (r15).
+The block is not signed off against its specification: the core clock's
+insertion misses its window (`Open items`_). Release 1.2 is the layout of
+run r17, the clean run (one ``make signoff`` from a fresh clone of commit
+b8f099e), whose sign-off ended SIGNOFF PASS with 28 checks passed. Figures
+that rest on the typical-only SRAM models are marked as estimates. Release
+1.1 was the layout of run r14, whose sign-off failed on one clock slew pin;
+the port positions, outline and pins are the same in both.
 
 Placement in the chip
 ---------------------
@@ -46,7 +40,7 @@ Pins
 ----
 
 ``flow/floorplan.py`` places the pins from the port names on the fixed
-outline. The positions below are those of the layout of runs r05 to r14, in
+outline. The positions below are those of the layout of runs r05 to r17, in
 um from the south-west die corner. The pin pitch on the west and east edges
 follows the met3 tracks, and the bus pins follow the tracks of their layer.
 
@@ -144,7 +138,7 @@ at every sink (flip-flop and SRAM clock pins) after the ``core_clk`` pin, from
 ``scripts/clock_report.py`` with sign-off's extraction at each corner. It
 reads the typical SRAM model at all three corners for the SRAM clock pins.
 
-.. list-table:: Core clock at its sinks, run r14
+.. list-table:: Core clock at its sinks, run r17
    :header-rows: 1
    :widths: 20 25 15 40
 
@@ -153,22 +147,22 @@ reads the typical SRAM model at all three corners for the SRAM clock pins.
      - Skew (ns)
      - Target
    * - ss_100C_1v60
-     - 4.628 to 5.268
-     - 0.640
-     - 3.0 to 3.8 ns, skew 0.6 ns (not met)
+     - 4.527 to 5.029
+     - 0.503
+     - 3.0 to 3.8 ns (not met), skew 0.6 ns (met)
    * - tt_025C_1v80
-     - 2.547 to 2.956
-     - 0.409
+     - 2.477 to 2.806
+     - 0.329
      -
    * - ff_n40C_1v95
-     - 1.685 to 1.989
-     - 0.304
+     - 1.648 to 1.888
+     - 0.240
      -
 
-The Liberty views of run r14 give the insertion of each clock at ss (views
-without OCV derate, on the views' own max extraction): ``core_clk`` 4.352 to
-4.965 ns, ``rx_clk`` 1.974 to 2.085 ns, ``ro_clk`` 1.359 to 2.550 ns, and
-``core_clk`` 1.588 to 1.878 ns at ff. The table above is the clock report's,
+The Liberty views of run r17 give the insertion of each clock at ss (views
+without OCV derate, on the views' own max extraction): ``core_clk`` 4.259 to
+4.741 ns, ``rx_clk`` 1.990 to 2.103 ns, ``ro_clk`` 1.364 to 2.567 ns, and
+``core_clk`` 1.554 to 1.783 ns at ff. The table above is the clock report's,
 with sign-off's extraction and the 5% late derate, so it reads later.
 
 The chip's tree must treat each ``core_clk`` pin as a sink whose registers are
@@ -191,7 +185,7 @@ Trigger-primitive bus
 ``tp_out`` at a core edge equals ``tp_in`` as sampled two core edges
 earlier. Stage 1 sits under the north pins and stage 2 above the south pins,
 both on ungated branches of the core clock, with no reset. The output is
-undefined until two edges after ``tp_in`` is driven. Run r14's layout passes
+undefined until two edges after ``tp_in`` is driven. Run r17's layout passes
 the project's bus check (each bit passes exactly two ungated ``core_clk``
 flops).
 
@@ -314,16 +308,16 @@ strap ends with 5 mW for each SRAM macro. This is the specification's limit
 and stands in the locked limits of the block. The chip's drop up to the
 strap ends adds to it, so the chip's budget must leave this 3% to the block.
 
-.. list-table:: Static drop and power, run r14
+.. list-table:: Static drop and power, run r17
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - Worst static drop, each rail
-     - 0.317% (5.708 mV), against 3%
+     - 0.317% (5.707 mV), against 3%
    * - Power on the bench workload
-     - 140.2 mW, an estimate (the SRAMs count only what their Liberty
+     - 140.3 mW, an estimate (the SRAMs count only what their Liberty
        states, and the activity comes from a run without cell delays)
 
 Resets
@@ -384,10 +378,10 @@ Scan
 The block has full scan with eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, stitched by placement. A lockup latch
 (sky130_fd_sc_hd__dlxtn_1) sits wherever a chain changes clock domain. The
-flow stitches the chains on each placement. Runs r04 to r14 gave the same
+flow stitches the chains on each placement. Runs r04 to r17 gave the same
 chain lengths, lockup latches and domain order:
 
-.. list-table:: Scan chains, run r14 (the same in runs r04 to r11)
+.. list-table:: Scan chains, run r17 (the same in runs r04 to r15)
    :header-rows: 1
    :widths: 10 15 15 60
 
@@ -416,7 +410,7 @@ In all, 16,802 flops. The longest chain holds 2,101 flops.
 
 **Shift.** ``scan_mode`` and ``scan_en`` are high and ``scan_clk`` runs at up
 to 25 MHz. All three root muxes then select ``scan_clk``, and ``scan_en``
-holds the three regional clock gates open through their test enable. Run r14's
+holds the three regional clock gates open through their test enable. Run r17's
 final netlist passes the shift simulation through all eight chains.
 
 **Capture.** Capture uses the functional clocks, one domain at a time:
@@ -490,11 +484,11 @@ all corners with twice the cell derate, and are estimates as well.
 Open items
 ----------
 
-These items of run r14's sign-off and own checks are open
-(``signoff/pending`` and the run's record). Its full sign-off ended SIGNOFF
-FAIL with 27 checks passed and electrical failing on one pin.
+These items of run r17's own checks are open (``signoff/pending`` and
+the run's record). Its sign-off ended SIGNOFF PASS with 28 checks passed;
+the insertion window is the project's own check, not one of sign-off's.
 
-.. list-table:: Open items, run r14
+.. list-table:: Open items, run r17
    :header-rows: 1
    :widths: 22 40 16 22
 
@@ -503,30 +497,22 @@ FAIL with 27 checks passed and electrical failing on one pin.
      - Target
      - Bearing on the chip
    * - Core clock insertion
-     - 4.628 to 5.268 ns at ss (2.547 to 2.956 at tt, 1.685 to 1.989 at
-       ff). The latest sink is ``u_correlation/dout_register[109]``, behind
-       the correlation gate.
+     - 4.527 to 5.029 ns at ss (2.477 to 2.806 at tt, 1.648 to 1.888 at
+       ff). The latest sink is ``u_clusterer/amplitude[538]``, behind the
+       cluster gate.
      - 3.0 to 3.8 ns at ss
      - The chip's tree must match the measured figure (`Clocks`_).
-   * - Core clock skew
-     - 0.640 ns at ss (0.409 at tt, 0.304 at ff)
-     - 0.6 ns
-     - Taken into the Liberty arcs. Internal timing meets setup and hold in
-       both modes.
-   * - Slew
-     - 1 pin over 0.75 ns at ss (none at tt or ff): ``clk_scan_trunk_1/A``,
-       0.836 ns, the scan clock trunk's first repeater, whose input net
-       runs on met1 and met2
-     - 0.75 ns
-     - Internal, in shift mode only. No port is over the limit.
    * - Cell count
-     - 106,511 placed cells with taps and diodes (77,637 synthesized)
+     - 106,460 placed cells with taps and diodes (77,637 synthesized)
      - about 38,000
      - None. The die is fixed.
 
+Run r14's open skew (0.640 ns) and slew pin are closed in r17: skew
+0.503 ns at ss against 0.6 ns, no pin over any slew or capacitance limit.
+
 The other figures of the same sign-off, for reference:
 
-.. list-table:: Sign-off, run r14
+.. list-table:: Sign-off, run r17
    :header-rows: 1
    :widths: 30 23 23 24
 
@@ -535,31 +521,31 @@ The other figures of the same sign-off, for reference:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - func setup
-     - +0.986
-     - +3.204
-     - +4.045
+     - +1.064
+     - +3.188
+     - +4.071
    * - func hold
-     - +0.456
-     - +0.240
-     - +0.151
+     - +0.446
+     - +0.231
+     - +0.148
    * - shift setup
-     - +7.043
-     - +9.686
-     - +10.734
+     - +6.998
+     - +9.643
+     - +10.714
    * - shift hold
-     - +0.456
-     - +0.240
-     - +0.151
+     - +0.446
+     - +0.231
+     - +0.140
 
 In the same run routing has no open or short, DRC (run without the density
 check) and LVS are clean, and the antenna, clocks and port-buffer checks
 pass. Slacks on paths through an SRAM are estimates; the worst func setup
-path at ss runs from the core reset synchronizer into
-``u_ring_writer``, and at tt and ff starts at ``u_derand``'s read port.
+path at ss and tt starts at ``u_rocopy``'s read port, and at ff at
+``u_derand``'s.
 Grid passes and the static drop is 0.317%.
 
 The scan capture test (*Onyx-CLU verification*, Scan capture) passed on
-run r14's final database: one capture per domain, every captured bit equal
+run r17's final database: one capture per domain, every captured bit equal
 to the netlist's own functional step, with the 32 ``u_formatter/fifo_wdata``
 flops behind SRAM outputs capturing unknown values, which checks nothing
 about them. No capture patterns with fault coverage exist.

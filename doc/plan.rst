@@ -825,9 +825,18 @@ what only the routed design shows, as run r05's sign-off found it:
   where the repair does not route a net again globally. On cfba6fd's
   tree-stage database the stock repair moved five trunk nets onto 455
   to 2,988 um of met1 and met2 guides, and with the nets set aside none
-  moved (trials r15a to r15d, ``runs/r15_trials.rst``). The ECO's
-  reroute stays for the other clock nets until a run shows what it
-  still does.
+  moved (trials r15a to r15d, ``runs/r15_trials.rst``). Since commit
+  b8f099e the ECO leaves those ruled nets on their base route as well,
+  with their diodes (``FLW-1031`` to ``FLW-1033``): in run r15 its slew
+  step routed 35 of them again, and the incremental global route that
+  this asked for gave the west trunk's first net a guide of 2.7 mm over
+  its 828 um span, which the timing rounds followed when they laid the
+  ruled nets anew; the west trunk's 639 sinks came 0.24 ns later and set
+  the skew (trials r16a to r16c; run r17: skew 0.503 ns at ss against
+  r15's 0.719, ``runs/r17_clean.rst``). There, reconnecting the driver
+  did mark the net for the incremental router, unlike in trial r14i;
+  the difference was not read. The ECO's reroute stays for the other
+  clock nets until a run shows what it still does.
 - Antenna diodes on clock nets. The 30% margin pass at global route put up
   to 93 diodes on one SRAM clock net (the SRAMs' clock pins have a small
   gate area); the stage removes them from every clock net that it routes
@@ -837,7 +846,9 @@ what only the routed design shows, as run r05's sign-off found it:
   tt takes a clkbuf_16 at the centre of its loads (two over 1,500 um), and
   the balancing delay cells in front of the branch buffer give back about
   0.27 ns a repeater. Trunk and tree nets take no repeater, since each
-  adds a stage to every sink behind it.
+  adds a stage to every sink behind it; a ruled net over that slew is
+  reported and left on its base route (its slews at ss were at most
+  0.564 ns on run r15's base route, against 0.75 ns).
 - Slew, capacitance and fanout: ``repair_design`` with 10% and 15%
   margins, first on the extraction, then on placement estimates for the
   buffers that the first pass made.

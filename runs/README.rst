@@ -39,10 +39,18 @@ the scan trunk's third repeater on that build's placement (3 threads, 8
 for the shift-mode balance), and r15e the global-route stage of commit
 a82d232 on r15t's database (6 threads). r15 is the clean run of 01b11b3, routing and
 ECO on 14 threads; r15b r15's ECO run again from its first stage at
-ca31390 in a copy of r15's clone, on 14 threads, then sign-off.
+ca31390 in a copy of r15's clone, on 14 threads, then sign-off. r16a
+to r16c are readings of r15b's databases (one or two threads): r16a the
+clock report by branch at the tree stage, base route and ECO and a trace
+of the latest and earliest clock paths, r16b the ECO's first two steps
+of commit b8f099e alone on r15's base database, r16c the stored global
+route guides. r16 is the clean run of 5d52738 and r17 the clean run of
+b8f099e, started side by side (r17 under ``nice``), routing and ECO on
+14 threads each; r16's sign-off was killed for memory, so it has no
+verdict.
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
-reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10, r11, r14, r15 and r15b they are sign-off's, in func mode on its own
+reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10, r11, r14, r15, r15b and r17 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
@@ -96,4 +104,9 @@ r15t  cfba6fd 6     clock tree         n/r      n/r      n/r      not run   n/a 
 r15e  a82d232 6     global route       n/r      n/r      n/r      n/r       n/a   5.728            ``r15_trials.rst``
 r15   01b11b3 6     GDS (ECO)          +1.24    0        +0.15    0 / n/r   0     5.728            ``r15_clean.rst``
 r15b  ca31390 6     GDS (ECO)          +1.23    0        +0.15    n/r       0     5.728            ``r15_clean.rst``
+r16a  ca31390 6     GDS (ECO)          n/r      n/r      n/r      n/r       n/r   5.728            ``r17_clean.rst``
+r16b  b8f099e 6     ECO, steps 1 and 2 n/r      n/r      n/r      n/r       n/r   5.728            ``r17_clean.rst``
+r16c  ca31390 6     GDS (ECO)          n/r      n/r      n/r      n/r       n/r   5.728            ``r17_clean.rst``
+r16   5d52738 6     sign-off (killed)  n/r      n/r      n/r      0 / n/r   0     5.728            ``r17_clean.rst``
+r17   b8f099e 6     GDS (ECO)          +1.06    0        +0.15    0 / n/r   0     5.728            ``r17_clean.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

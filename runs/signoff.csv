@@ -1,15 +1,15 @@
 name,figure,value
 onyx_clu,bench_event_cycles,480
-onyx_clu,cell_area_um2,1.1227e+06
+onyx_clu,cell_area_um2,1.11949e+06
 onyx_clu,core_area_um2,5.72805e+06
 onyx_clu,die_area_um2,5.83187e+06
-onyx_clu,excepted_endpoints,40062
+onyx_clu,excepted_endpoints,40054
 onyx_clu,exceptions,21
-onyx_clu,hold_slack_ns,0.130069
+onyx_clu,hold_slack_ns,0.140425
 onyx_clu,max_delays_ns,12.5
 onyx_clu,period_ns,12.5
-onyx_clu,power_mw,140.38
-onyx_clu,setup_slack_ns,1.23708
+onyx_clu,power_mw,140.274
+onyx_clu,setup_slack_ns,1.06436
 onyx_clu,synth_cells,77637
-onyx_clu,timed_endpoints,111664
-onyx_clu,wire_length_um,5.48477e+06
+onyx_clu,timed_endpoints,111660
+onyx_clu,wire_length_um,5.48028e+06

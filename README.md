@@ -8,7 +8,7 @@ update, finds 3x3 clusters and sends 64-bit cluster records to the readout
 serializer. It is one flat sky130hd hard block with eight SRAM macros, timed
 at 80 MHz at ss_100C_1v60 with hold at ff_n40C_1v95.
 
-![routed layout, run r15 (clean run of commit 01b11b3)](runs/images/r15_routed.png)
+![routed layout, run r17 (clean run of commit b8f099e)](runs/images/r17_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with the tests that cover them
@@ -17,57 +17,53 @@ The integration notes for the chip are in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.1 is commit 9e611dc (tagged `v1.1`), which lands run r14's record,
-and it is not signed off.** Its layout is that of run r14
-(`runs/r14_clean.rst`), the clean run: one `make signoff JOBS=14` from a
-fresh clone of commit 7f16233 with an empty build folder and an empty
-HOME, every stage built by make from committed files, 3 h 3 min. Release
-1.1 changes no RTL, constraint or flow script against 7f16233, only the
-run records, documents and `signoff/pending`, so `make signoff` at it
-builds r14's layout again. Sign-off ended **SIGNOFF FAIL** with 27 checks
-passed; failed: electrical, on one pin. Since the verdict is not SIGNOFF
-PASS, no `signoff run --release` was made. Release 1.0 (commit 0dad924,
-tag `v1.0`, run r11) was not signed off either.
+**Release 1.2 is the commit that lands run r17's record (tagged `v1.2`),
+and the block is not signed off against its specification: the core
+clock's insertion misses its window.** Its layout is that of run r17
+(`runs/r17_clean.rst`), the clean run: one `make signoff JOBS=14` from a
+fresh clone of commit b8f099e with an empty build folder and an empty
+HOME, every stage built by make from committed files, 3 h 13 min to
+sign-off's verdict and 3 h 36 min in all, beside another run. Sign-off
+ended **SIGNOFF PASS** with 28 checks passed (not applicable: lock,
+frozen, rebuilt, levels, faults, record). Release 1.2
+changes no RTL, constraint or flow script against b8f099e, only
+`signoff/pending`, the run records and the documents, so `make signoff`
+at it builds r17's layout again. No `signoff run --release` was made,
+since the clock insertion target stays open.
 
-Since release 1.1: run r15 (`runs/r15_clean.rst`) is the clean run of
-commit 01b11b3, one `make signoff JOBS=14` in a fresh clone with an empty
-build folder and an empty HOME, 2 h 57 min. Sign-off ended **SIGNOFF
-FAIL** with 27 checks passed; failed: electrical, on one SRAM output,
-`u_hist3/u_macro/dout1[25]`, which drives 30.1 fF at ss against its
-view's 27.56 fF. r14's failing clock pin is closed: the flow now keeps
-the ruled clock nets out of the antenna repair at global route, whose
-reroute had moved them onto met1 and met2 (trials in
-`runs/r15_trials.rst`), and the scan clock trunk has three repeaters.
-Own checks: 9 of 11, the two clock rows pending.
-
-The fix for that pin, commit ca31390, buffers every SRAM output pin
-loaded over 80% of its limit on the ECO's extraction. Run r15b ran the
-ECO again at ca31390 on r15's base database in a copy of r15's clone and
-ended **SIGNOFF PASS**, 28 checks passed (`runs/r15_clean.rst`).
-Its own checks: 9 of 11, the same two clock rows pending (insertion 4.529 to
-5.248 ns, skew 0.719 ns at ss); all six views read back; its `make signoff`
-exited 0. r15b is not a clean run (its base flow was built at
-01b11b3; ca31390 changes only the ECO's timing rounds), so it is not the
-closure's clean run and no release was made from it.
+Own checks of r17: 10 of 11 pass, clock_insertion open as
+`signoff/pending` says. r17's `make signoff` exited 2 all the same: the
+skew target was met for the first time, and the pending file of b8f099e
+still held its row, which the own checks report as a failure. Commit
+da9c1d0 removed that row; `make own-checks` again in r17's clone at
+da9c1d0, on the same database and extraction: 10 of 11 pass, 0 not as
+`signoff/pending` says, exit 0. All six hand-off views read back.
 
 What stays open:
 
-- One clean `make signoff` that ends in SIGNOFF PASS has not been run:
-  r15 (01b11b3) failed on the SRAM output pin; r15b passed with the fix,
-  but not from a fresh clone. The next step is the clean run of ca31390
-  or later.
-- Core clock insertion 4.529 to 5.249 ns at ss against 3.0 to 3.8 ns, and
-  skew 0.719 ns against 0.6 ns (run r15; own checks clock_insertion and
-  clock_skew, rows in `signoff/pending`). The block misses the
-  specification's clock window, so even a SIGNOFF PASS does not sign it
-  off against its specification while these rows stand.
-- About 38,000 placed cells: 106,782 placed (the plan's estimate is
+- Core clock insertion 4.527 to 5.029 ns at ss against 3.0 to 3.8 ns
+  (run r17; own check clock_insertion, the only row in
+  `signoff/pending`, after the attempts listed there). Even with SIGNOFF
+  PASS the block is not signed off against its specification while this
+  row stands.
+- About 38,000 placed cells: 106,460 placed (the plan's estimate is
   corrected to the measured count).
 
-Closed in r15: every slew pin (r14's scan clock trunk pin); slack in
+Closed in r17: skew, 0.503 ns at ss against 0.6 ns (r15: 0.719 ns), after
+commit b8f099e kept the ECO from routing the ruled clock nets again,
+which had put a 2.3 mm detour on the west trunk's first net (trials r16a
+to r16c in the record); every slew and capacitance pin (largest SRAM
+output load 23.21 fF against 27.56 fF, after commit ca31390); slack in
 func and shift mode at ss, tt and ff; clocks (16 of 16); grid and IR
-(0.317%); routing, DRC, LVS, antenna, equivalence, the gate-level bench;
-the own checks but the two clock rows; all six hand-off views read back.
+(0.317%); routing, DRC, LVS, antenna, equivalence, the gate-level bench.
+
+Run r16, the clean run of commit 5d52738 started beside r17, gave no
+verdict: its sign-off was killed by the kernel's out-of-memory killer
+while r17's sign-off ran beside it (recorded in the same file).
+
+Release 1.1 (commit 9e611dc, tagged `v1.1`) was the layout of run r14,
+whose sign-off ended SIGNOFF FAIL on one clock slew pin; release 1.0
+(commit 0dad924, tag `v1.0`, run r11) was not signed off either.
 
 Every figure below names the run and commit behind it. Figures on SRAM
 paths rest on the typical-only SRAM views, so they are estimates.
@@ -77,33 +73,33 @@ area), and the outline is fixed with it.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
-| Event time at most 800 core cycles | 480 cycles (`FIGURE event_cycles`) | bench workload, 35e2ad2 |
-| About 38,000 placed cells | not met: 77,637 synthesized with ABC's mapping and 106,782 placed on the final database with taps, diodes and repair cells (r14: 106,511); the plan's estimate is corrected to the measured count (design plan, Throughput) | sign-off figures, r15, 01b11b3 |
+| Event time at most 800 core cycles | 480 cycles (`FIGURE event_cycles`; sign-off's bench_event_cycles, 480 to 480) | bench workload in sign-off, r17, b8f099e (RTL of 35e2ad2) |
+| About 38,000 placed cells | not met: 77,637 synthesized with ABC's mapping and 106,460 placed on the final database with taps, diodes and repair cells (r15: 106,782); the plan's estimate is corrected to the measured count (design plan, Throughput) | sign-off figures, r17, b8f099e |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
-| Outline fixed at RTL freeze, die area at most 5,832,000 um2, 45 to 47% utilization | 2957.34 x 1972.00 um die (5,831,874 um2, sign-off's goals check passes), 45.5% at the floorplan (floorplan check passes) | r15, 01b11b3 |
-| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.529 to 5.249 ns on the routed ECO database (2.481 to 2.932 at tt, 1.655 to 1.992 at ff; r14: 4.628 to 5.268); 4.655 to 4.926 ns at the tree stage | clock report with sign-off's extraction, r15, 01b11b3 |
-| Skew within 0.6 ns | not met: 0.719 ns at ss (0.452 at tt, 0.337 at ff; r14: 0.640, r11: 0.779); 0.271 ns at the tree stage | same |
+| Outline fixed at RTL freeze, die area at most 5,832,000 um2, 45 to 47% utilization | 2957.34 x 1972.00 um die (5,831,874 um2, sign-off's goals check passes), 45.5% at the floorplan (floorplan check passes) | r17, b8f099e |
+| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.527 to 5.029 ns on the routed ECO database (2.477 to 2.806 at tt, 1.648 to 1.888 at ff; r15: 4.529 to 5.249); 4.655 to 4.926 ns at the tree stage | clock report with sign-off's extraction, r17, b8f099e |
+| Skew within 0.6 ns | met: 0.503 ns at ss (0.329 at tt, 0.240 at ff; r15: 0.719, r14: 0.640); 0.271 ns at the tree stage | same |
 | At least 60% of core flops behind the regional gates | 88.0% (13,407 of 15,240 core_clk registers) | same |
-| Every regional gate enable meets setup at ss with OCV, with no exception | met: +6.483 ns (cluster), +6.533 ns (correlation), +6.587 ns (fit), each a core_clk path (own check gate_enable) | same |
-| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | met: setup +1.237 ns at ss, +3.225 at tt, +4.062 at ff (each an SRAM read path, estimates); hold +0.447 ns at ss, +0.230 at tt, +0.148 at ff | sign-off on the ECO 6_final, r15, 01b11b3 |
-| Setup and hold in shift mode | met: setup +7.012 ns at ss, +9.650 at tt, +10.717 at ff; hold +0.447, +0.230, +0.130 | same |
-| Slew, capacitance and fanout within limits | not met in the clean run: no pin over the slew limit at any corner (r14: `clk_scan_trunk_1/A` at 0.836 ns); 1 capacitance pin, the SRAM output `u_hist3/u_macro/dout1[25]` at 30.1 fF at ss and 29.77 fF at tt against 27.56 fF; fanout passes. Run r15b (ECO again at ca31390): no pin over any limit, largest SRAM output load 22.86 fF at ss | same |
+| Every regional gate enable meets setup at ss with OCV, with no exception | met: +6.500 ns (cluster), +6.550 ns (correlation), +6.603 ns (fit), each a core_clk path (own check gate_enable) | same |
+| Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | met: setup +1.064 ns at ss, +3.188 at tt, +4.071 at ff (each an SRAM read path, estimates); hold +0.446 ns at ss, +0.231 at tt, +0.148 at ff | sign-off on the ECO 6_final, r17, b8f099e |
+| Setup and hold in shift mode | met: setup +6.998 ns at ss, +9.643 at tt, +10.714 at ff; hold +0.446, +0.231, +0.140 | same |
+| Slew, capacitance and fanout within limits | met: no pin over the slew limit at any corner (worst an SRAM address pin, 0.661 ns at ss against 0.75 ns), no pin over its capacitance limit (largest SRAM output load 23.21 fF at ss against 27.56 fF; r15: `u_hist3/u_macro/dout1[25]` at 30.1 fF), fanout passes | same |
 | A buffer or pad between each port and logic | met (r11: `scan_out[7]` failed) | same |
-| Clock-pin slew at most 150 ps at tt, shift-mode port-register skew | met: sign-off's clocks check passes all 16 items (clock-pin slew 101 ps at tt, core_clk port registers within 0.399 ns of their mean at ss, scan_clk's within 0.100 ns) | same |
+| Clock-pin slew at most 150 ps at tt, shift-mode port-register skew | met: sign-off's clocks check passes all 16 items (clock-pin slew 101 ps at tt, core_clk port registers within 0.157 ns of their mean at ss, scan_clk's within 0.120 ns) | same |
 | Antenna | pass | same |
 | Supply pins on their nets (grid) | pass | same |
 | Macros, placement, crossings, equivalence, RTL, constraints, exceptions, SDC, routing, DRC, LVS | pass: DRC 0 (sign-off notes that density was not checked), LVS clean | same |
-| Power on the workload | 140.4 mW, an estimate: the SRAMs count only what their Liberty states, and the activity comes from a run without cell delays | same |
+| Power on the workload | 140.3 mW, an estimate: the SRAMs count only what their Liberty states, and the activity comes from a run without cell delays | same |
 | Gate-level bench on the final netlist | pass (gatesim, 22 of 22) | same |
-| Static IR drop within 3% per rail | 0.317% (5.708 mV), fed only at the met5 strap ends | same |
-| Global and detailed routing | base route: no overflow, no router marker; the ECO's incremental routes: no router marker | r15, 01b11b3 |
-| 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | sign-off's coverage check, r15, 01b11b3 |
-| Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off's mutants check, r15, 01b11b3 |
-| Control outputs known after reset | pass | own check fourstate, r15, 01b11b3 |
-| Scan shift through all 8 chains | pass on the final ECO database | r15, own checks at 01b11b3 |
+| Static IR drop within 3% per rail | 0.317% (5.707 mV), fed only at the met5 strap ends | same |
+| Global and detailed routing | base route: no overflow, no router marker; the ECO's incremental routes: no router marker | r17, b8f099e |
+| 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | sign-off's coverage check, r17, b8f099e |
+| Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off's mutants check, r17, b8f099e |
+| Control outputs known after reset | pass | own check fourstate, r17, b8f099e |
+| Scan shift through all 8 chains | pass on the final ECO database | r17, own checks at b8f099e |
 | Scan capture on the functional clocks, one domain at a time | pass on the final ECO database: every captured bit of the three domains equals the netlist's own functional step (the 32 flops of `u_formatter/fifo_wdata`, behind SRAM outputs, capture unknown values, which checks nothing about them) | same |
 | Bus of exactly two ungated flops | pass on the final ECO database | same |
-| Hand-off views read back, Liberty held against the block | pass on the final ECO database: all six views read back, models within the 20 ps tolerance of the block on the compared ports at ss and ff | make views, r15, 01b11b3 |
+| Hand-off views read back, Liberty held against the block | pass on the final ECO database: all six views read back, models within the 20 ps tolerance of the block on the compared ports at ss and ff | make views, r17, b8f099e |
 
 ## Tools
 
@@ -146,11 +142,13 @@ on a clean clone with an empty HOME, at commit ca31390, passed in 951 s
 1,028 s at ee27bfa, 948 s on an otherwise idle machine at bc1877c. Build output goes to
 `build/`, which may be a link to a cache folder.
 
-These commands were tried in order as a new user would for release 1.1:
+These commands were tried in order as a new user would for release 1.2:
 `make signoff`, then `make clock-report` and `make flow-image`, in one
-fresh clone with an empty HOME (run r14), and `.ci/run` in another. Each
-ran as described; `make signoff` exits non-zero since sign-off failed, and
-`make clock-report` since the clock window is missed.
+fresh clone with an empty HOME (run r17), and `.ci/run` in another. Each
+ran as described; `make clock-report` exits non-zero since the insertion
+window is missed, and r17's `make signoff` exited non-zero since the
+committed `signoff/pending` still held the skew row that r17 closed
+(`make own-checks` again after its removal: see Status).
 
 `make signoff` passes only if sign-off ends in SIGNOFF PASS or SIGNOFF OPEN
 (every failing item listed in `signoff/pending`) and every own check passes
