@@ -136,9 +136,9 @@ does not pass stand in `signoff/pending`.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 CI runs its function checks and its flow side by side. Its last rehearsal
-on a clean clone with an empty HOME, at commit ca31390, passed in 951 s
-(16 minutes) while the machine also ran run r15b's sign-off, against a
-20-minute aim. Earlier rehearsals: 1,116 s at commit 9e611dc, 965 s at commit 988aa9c,
+on a clean clone with an empty HOME, at commit 9517430, passed in 943 s
+(16 minutes) on an otherwise idle machine, against a 20-minute aim.
+Earlier rehearsals: 951 s at commit ca31390, 1,116 s at commit 9e611dc, 965 s at commit 988aa9c,
 1,028 s at ee27bfa, 948 s on an otherwise idle machine at bc1877c. Build output goes to
 `build/`, which may be a link to a cache folder.
 
