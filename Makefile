@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/onyx_clu.toml
 JOBS ?= 8
 
 .PHONY: clock-report all ci ci-function ci-layout model-test cases bench mutants coverage fourstate scan-capture early floorplan-check signoff \
-        own-checks power-sources power-sources-check gds lef lib netlist spef sdc
+        own-checks stage-sums power-sources power-sources-check gds lef lib netlist spef sdc
 
 all: ci
 
@@ -90,6 +90,18 @@ own-checks:
 clock-report:
 	python3 scripts/clock_report.py --odb $(ECO_RESULTS)/6_final.odb \
 	  --spef '$(SIGNOFF_OUT)/parasitics/{corner}.spef' --branches
+
+# STAGE SUMS
+# The MD5 sum of each stage's database, for run records: two builds of one
+# commit are compared stage by stage to find the first that differs.
+stage-sums:
+	@for f in $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.odb \
+	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb \
+	  $(ECO_RESULTS)/6_0_eco_timing.odb $(ECO_RESULTS)/6_0_eco_timing2.odb $(ECO_RESULTS)/6_1_fill.odb \
+	  $(ECO_RESULTS)/6_final.odb; do \
+	  if [ -f $$f ]; then md5sum $$f | sed 's| .*/| |'; else echo "missing $$(basename $$f)"; exit 1; fi; \
+	done
 
 # IR-DROP FEED POINTS
 # signoff/power_sources.toml is generated from the floorplan's met5 straps.

@@ -250,8 +250,13 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - eats the SRAM half cycle
      - Report rise and fall insertion at every SRAM clock pin; SRAM paths
        stay estimates on the typical-only views.
-     - sign-off's slack check (SRAM paths, estimates)
-     - open
+     - the clock report's SRAM table at ss, tt and ff; sign-off's slack
+       check (SRAM paths, estimates)
+     - run r17 routed: the falling edge arrives 0.16 to 0.38 ns later
+       than half a period after the rising one at ss
+       (``u_outfifo/u_macro/clk0`` latest), and sign-off times the reads
+       with it (func setup +1.064 ns at ss, an SRAM read, estimate);
+       trial t13 at the tree stage: -0.01 to +0.34 ns; reported, closed
    * - 22
      - In shift mode the rx and ro trees run on ``scan_clk`` with an
        insertion far from the core tree's, so the receive-buffer and readout
@@ -305,11 +310,13 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - breaks function
      - Count inversions from the pin to every sink and gate clock pin; the
        top cell of a one-level tree is a buffer.
-     - an inversion count on the clock-tree database (a scratch script in
-       trial r08c; no project check yet)
+     - the clock report's inversion count (own check clock_tree), seen
+       failing on a copy with one register moved onto a trunk inverter's
+       output
      - trial r08c: every sink and gate clock pin sees an even count; runs
        r11, r14, r15 and r17: gate-level bench passes on the final netlist
-       (22 of 22)
+       (22 of 22); run r17 and trials t12 and t13 (inverter trunks): the
+       clock report's count is even everywhere
    * - 26
      - The trigger-primitive bus budgets do not chain between towers: a
        tower may put ``tp_out`` on its pin up to 6.9 ns after its clock

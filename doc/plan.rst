@@ -551,41 +551,47 @@ branches:
   nearest to them
 - two bus taps, for the north and south stages in the bus column
 
-The register that drives each gate's enable stands beside its gate. A
-trunk whose farthest load lies over 1,000 um from its inverter takes a
-hub clkbuf_16 at the centre of its loads, which drives them, and clkbuf_16
-repeaters evenly between inverter and hub, no two stages over 1,000 um
-apart; a load still over 700 um from the hub takes a repeater halfway to
-it. Routed, the trunk wires slew far more than their placement estimate:
-in run r10 the correlation trunk's 2.0 mm to its one repeater (then placed
-two thirds of the way to the farthest load) reached 0.89 ns at ss against
-an estimate of 0.48 ns, the west and fit trunks 0.78 and 0.77 ns, and the
-correlation repeater's spread to top cells up to 1.0 mm away 0.77 ns,
-against the 0.75 ns limit. On r10's placement (trial g at the tree stage)
-the rule puts three stages on the correlation and west trunks, two on the
-cluster and middle trunks and one on the fit trunk, and none on the east
-and bus trunks; the latest sink moves from 4.592 to 4.956 ns at ss on the
-placement estimate before balancing, and the balanced sinks span 4.656 to
-4.926 ns (4.292 to 4.541 ns before). A spacing of 800 um (trial h) put the
-latest sink at 5.177 ns. Routed in run r11, no trunk pin is over the slew
-limit at ss (r10: nine), and the sinks span 4.493 to 5.273 ns at ss (r10:
-4.239 to 4.985 ns), the correlation branch latest. A first ECO that put repeaters on the balanced
-trunks made the correlation gate's sinks 0.4 ns later (run r06), so the
-stages are placed before the branches are balanced.
-Trunk wires take the ``clock_trunk`` rule (met3 and met4 at double width
-and spacing).
+The register that drives each gate's enable stands beside its gate.
 
-Each trunk wire ends in one to three top cells of its tree. The trees are
-cut by recursive bisection, at most 20 sinks within 120 um to a leaf cell,
-at most 12 leaf cells within 500 um to a level-2 cell and at most 6 cells
-within 1,000 um above that. Nine cells or fewer go to three top cells
-whatever their spread. Every level above the leaves is a clkinv_16,
-and the leaves are clkbuf_16 or clkinv_8, whichever makes the number of
-inversions from the root even. Each SRAM clock pin, and each group of far
-sinks (registers more than 100 um outside the box of the middle 99% of
-their tree), takes a side branch instead: a side cell beside the first top
-cell, a clkbuf_16 beside it for the long wire, and a clkbuf_4 (SRAM) or
-clkbuf_16 (registers) at the far end.
+Every stage of the trunk and of the trees is a clkinv_16, the fastest
+clock cell of the kit for its load: at ss_100C_1v60 with a 0.2 ns input
+edge it takes 0.28 ns into 0.2 pF and 0.36 ns into 0.3 pF, where a
+clkbuf_16 takes 0.49 and 0.60 ns (Stage budget). Until trial t1 the trunk
+repeaters and hubs were clkbuf_16, each 0.49 to 0.63 ns on r17's latest
+paths. The leaf and end cells are chosen so that every sink and gate clock
+pin sees an even number of inversions from the root mux, which the clock
+report checks.
+
+- **Trunk.** A trunk takes one inverting stage for each started 1,000 um
+  (``STAGE_SPACING``, at least one) from its trunk cell to the centre of
+  its tree's sinks. The last stage is the hubs: the top cells are grouped
+  three at a time by position, and each group takes a hub clkinv_16 at its
+  middle. The other stages are clkinv_16 repeaters evenly along the way,
+  the last of them at the centre, where it drives the hubs. Routed on the
+  ``clock_trunk`` rule, a trunk net carried 0.18 to 0.19 pF over about
+  800 um in run r17 (sign-off's extraction at ss), so a 1,000 um stage
+  loads its driver with about 0.25 pF. The count of stages sets the
+  polarity of the leaves.
+- **Trees.** Each tree is cut by recursive bisection: at most 20 sinks
+  within 120 um to a leaf cell; at most 18 leaves within 700 um to a
+  level-2 cell where the leaves are clkbuf_16 (0.008 pF each), or 10 within
+  500 um where they are clkinv_8 (0.022 pF); above that, groups of four by
+  position, until nine top cells or fewer are left.
+- **Side branches.** Each SRAM clock pin, and the far sinks in each 400 um
+  square (at most 16, registers more than 100 um outside the box of the
+  middle 99% of their tree), leave the tree. A side root clkinv_8 beside
+  the trunk cell, at the root, feeds one side clkinv_16 for every four
+  groups; each group's long wire starts at a clkinv_16 (the branch's
+  named cell, ``clk_side_NAME_N``), is repeated by clkinv_16 cells no more
+  than 1,000 um apart, and ends at a cell at the group's middle (clkbuf_4
+  or clkinv_4 for an SRAM pin, clkbuf_16 or clkinv_8 for registers, by
+  polarity). Fed from the root, the side branches arrive before their
+  trees (3.1 to 3.4 ns at ss in trial t8b) and are padded up to them; fed
+  from the first top cell as before, the correlation tree's side branches
+  were the latest sinks of the block (4.96 ns in r17's tree stage).
+
+The trunk, side-branch and long-wire nets take the ``clock_trunk`` rule
+(met3 and met4 at double width and spacing).
 
 The latest branch takes no padding. Delay cells in front of each other
 trunk inverter and side branch bring its latest sink to 0.05 to 0.15 ns
@@ -608,98 +614,159 @@ Stage budget
 ~~~~~~~~~~~~
 
 The target is 3.5 ns for the latest sink at ss_100C_1v60 with skew within
-0.4 ns, so that every sink lies in 3.1 to 3.5 ns against the 3.0 to 3.8 ns
-window and the 0.6 ns limit. Arrivals here are late rising arrivals with
-the func SDC (buf_4 port driver, late derate 1.05), as the clock report
-reads them, on placement estimates with the platform's clock-layer RC
-(met3, 0.157 ohm and 0.215 fF per um).
+0.35 ns, so that every sink lies in about 3.15 to 3.5 ns against the 3.0
+to 3.8 ns window and the 0.6 ns limit. Arrivals here are late rising
+arrivals with the func SDC (buf_4 port driver, late derate 1.05), as the
+clock report reads them.
 
-We first set the budget up on single-path cases in OpenSTA (``sta``
-3.1.0), with the gates in their regions, each cell driving the next level
-on spokes from the middle of an assumed region, and the Steiner length of
-the region's loads for capacitance. Those cases put the latest
-(correlation) sink at 3.51 ns. On the r08 placement, trials of the clock
-scripts alone showed that a cell driving a whole region is about twice as
-slow as the cases gave (one top cell over the correlation region: 0.73 ns
-with a 0.6 ns edge, against 0.39 ns). With the gates in their regions, the
-correlation sinks came to 4.3 to 5.3 ns in those trials. Three changes
-took the stages back:
+**Cells.** One cell driving a lumped load in OpenSTA with the kit's
+Liberty, 0.2 ns input edge (delay / output edge, ns):
 
-- the gates at the root, which saves the trunk stage in front of each gate
-  and the buffer after it
-- a clkbuf_16 as the mux's only load besides the gates (0.40 ns for the
-  mux against 0.51 ns with a clkinv_16)
-- two or three top cells on each trunk wire, which takes one level out of
-  the large trees
+============= ============= ============= ============= =============
+Load (pF)     0.1           0.2           0.3           0.4
+============= ============= ============= ============= =============
+clkinv_16 ss  0.205 / 0.132 0.283 / 0.223 0.358 / 0.321 0.433 / 0.422
+clkbuf_16 ss  0.386 / 0.181 0.494 / 0.321 0.597 / 0.465 0.700 / 0.608
+clkinv_8 ss   0.257 / 0.198 0.387 / 0.367 0.515 / 0.543 0.643 / 0.719
+clkinv_16 ff  0.075 / 0.061 0.110 / 0.107 0.143 / 0.156 0.177 / 0.205
+clkbuf_16 ff  0.149 / 0.061 0.182 / 0.103 0.258 / 0.243 0.310 / 0.319
+============= ============= ============= ============= =============
 
-The latest path as built (clock-tree trial on the r08 placement, path
-report on its final database), each stage from the output of the cell
-before it:
+Input capacitance is 0.041 pF for a clkinv_16, 0.022 pF for a clkinv_8 and
+0.008 pF for a clkbuf_16. A clkbuf_16 is two inverters with a small first
+one, so as a repeater it costs 0.2 ns more than a clkinv_16 at every load
+that a trunk stage sees, and an inverter pair in its place costs as much
+as the clkbuf_16. Every repeater and hub is therefore a single clkinv_16
+and the polarity is set at the leaves.
 
-=============================================== ========= ========= =========
-Stage                                           ss (ns)   tt (ns)   ff (ns)
-=============================================== ========= ========= =========
-port and root mux (three gates, one clkbuf_16)  0.45      0.23      0.16
-correlation gate (sdlclkp_4)                    0.51      0.26      0.17
-trunk inverter (clkinv_16), 2.4 mm to two tops  0.56      0.29      0.19
-top cell (clkinv_16, 3 loads) and trunk wire    0.74      0.51      0.41
-level 3 (clkinv_16, 6 loads)                    0.56      0.32      0.23
-level 2 (clkinv_16, 12 loads)                   0.44      0.27      0.20
-leaf (clkbuf_16, 20 sinks)                      0.40      0.23      0.16
-sink                                            **3.66**  **2.12**  **1.51**
-=============================================== ========= ========= =========
+**Run r17 as routed.** Its latest sink (``u_clusterer/amplitude[538]``,
+5.029 ns) is a cluster-branch register padded up to the correlation tree.
+Stage by stage at ss, from the output of the cell before, on sign-off's
+extraction of the final database against the tree stage's placement
+estimate:
 
-That is seven cells from the pin, against ten in run r05, whose latest
-sink had the mux at 0.73 ns, a trunk pair (0.63), the gate (0.75), a
-clkbuf_16 (0.48), four levels (1.41) and a leaf trim cell (0.66), 4.66 ns
-in all. The latest branch now carries no padding, and at 3.66 ns it is
-0.16 ns past the target, so no root delay is added.
+================================================ ========= ========= =======
+Stage (r17, cluster branch)                      Tree      Routed    Drift
+================================================ ========= ========= =======
+port and root mux (mux2_4, four loads)           0.428     0.417     -0.011
+cluster gate (sdlclkp_4)                         0.364     0.374     +0.010
+three delay cells (padding)                      1.481     1.551     +0.070
+trunk inverter (clkinv_16, 0.13 to 0.15 pF)      0.196     0.175     -0.021
+repeater (clkbuf_16, 0.12 to 0.15 pF)            0.443     0.438     -0.005
+hub (clkbuf_16, 0.28 to 0.30 pF)                 0.556     0.536     -0.020
+top cell (clkinv_16, five loads, 0.35 to 0.39)   0.432     0.443     +0.011
+level 2 (clkinv_16, 12 leaves)                   0.322     0.360     +0.038
+two leaf trim cells                              0.597     0.602     +0.005
+leaf (clkinv_8, 20 sinks) and sink pin           0.133     0.135     +0.002
+sink                                             **4.948** **5.029** +0.081
+================================================ ========= ========= =======
 
-Every branch before and after padding, from the ``FLW-0944`` and
-``FLW-0947`` lines of the same trial (ss, ns):
+The correlation tree's latest sink carries no branch padding, and its
+stages drift more: trunk stages -0.015 to +0.033 ns (the ruled nets stay on
+met3 and met4), the hub +0.008, the top cell +0.019, its level 3 +0.074
+and level 2 +0.036 ns (tree nets on met1 to met3 with wider spread), 4.861
+to 5.028 ns in all (+0.167). We budget +0.10 ns at the top for the
+routed drift of the new structure, whose trunk is the same kind of net and
+whose upper tree levels are lighter.
 
-================== ====== ============= ============ ============
-Branch              Sinks Trunk (mm)    Unpadded     Padded
-================== ====== ============= ============ ============
-correlation gate    4,152 2.4           3.22 to 3.64 3.35 to 3.66
-fit gate            6,480 1.3           2.97 to 3.31 3.34 to 3.56
-cluster gate        2,751 1.3           2.54 to 2.77 3.35 to 3.64
-west tap              626 3.0, repeater 3.28 to 3.56 3.36 to 3.53
-middle tap            684 1.7           2.50 to 2.87 3.37 to 3.53
-east tap              139 0.9           2.17 to 2.92 3.34 to 3.55
-bus taps (each)       192 1.0           1.95 to 2.06 3.35 to 3.55
-side branches (26) 1 to 4 as their tree 2.37 to 3.55 3.36 to 3.55
-================== ====== ============= ============ ============
+**New structure at the tree stage.** Trial t13 (commit with this plan, the
+flow's tree stage on run r17's placement) puts the latest sink of each
+trunk branch, before padding, at:
 
-The trunk column is the distance from the trunk inverter to its farthest
-top cell. After the timing repair and legalization that follow, the clock
-report on the trial's database gives every core sink at 3.343 to 3.658 ns
-at ss (skew 0.315 ns), 1.869 to 2.118 ns at tt (0.249 ns) and 1.271 to
-1.510 ns at ff (0.239 ns), with 891 delay cells in all. Each branch's
-spread is 0.16 to 0.31 ns at ss and 0.08 to 0.13 ns at ff. The largest
-clock-pin slew is 0.18 ns at ss and 0.12 ns at tt, and the largest slew on
-any clock net 0.71 ns at ss (the correlation trunk's far top cell). Every
-sink and gate clock pin sees an even number of inversions from the mux. At
-the SRAM clock pins the falling edge comes 0.16 ns early to 0.35 ns late
-against half a period after the rising one at ss, most on port 0 of the
-history SRAMs, which the half-cycle reads see.
+=================== ========== ======== ============================= ==========
+Branch              Sinks      Trunk    Cells after the gate or root  Latest
+=================== ========== ======== ============================= ==========
+correlation gate    4,167      2.1 mm   3 trunk, hub, 3 tree levels   3.863
+west tap            639        2.7 mm   3 trunk, hub, 3 tree levels   3.491
+fit gate            6,482      0.8 mm   1 trunk, hub, 3 tree levels   3.321
+cluster gate        2,751      1.2 mm   2 trunk, hub, 3 tree levels   3.064
+middle tap          652        1.2 mm   2 trunk, hub, 2 tree levels   2.990
+east and bus taps   158 to 192 0.3 to 1 1 trunk, hub, 2 or 3 levels   2.22 to 2.68
+side branches (16)  1 to 4     at root  long wires from the root      3.1 to 3.4
+=================== ========== ======== ============================= ==========
 
-The routed wire will add to this. The single-path cases, with every wire
-1.2 times as long for detours and vias, move the latest sink by about
-0.12 ns and the branches against each other by 0.02 to 0.22 ns, most on
-the long single wires of the SRAM and far-sink branches. That leaves
-0.02 ns at the top of the window (3.66 + 0.12 ns against 3.8 ns) and about
-0.1 ns within the skew limit, so the routed database needs its own
-balancing, and the latest path needs more room (a fence for the
-correlation unit, below).
+The correlation path, stage by stage (ss, placement estimate):
+
+=============================================== ======= ============
+Stage (trial t13, correlation branch)           Load    Delay (ns)
+=============================================== ======= ============
+port and root mux                               0.031   0.460
+correlation gate (sdlclkp_4)                    0.048   0.514
+trunk cell and two repeaters (clkinv_16)        0.24-28 1.132
+hub (clkinv_16, three top cells)                0.364   0.421
+top cell (clkinv_16, four level-2 cells)        0.304   0.452
+level 2 (clkinv_16, 18 leaves)                  0.342   0.445
+leaf (clkbuf_16, 20 sinks) and sink pin         0.075   0.439
+sink                                                    **3.863**
+=============================================== ======= ============
+
+After padding the sinks span 3.565 to 3.865 ns at ss (skew 0.300 ns, 604
+delay cells), 1.06 ns earlier at the top than r17's tree stage (4.655 to
+4.926 ns, 1,501 delay cells). With the routed drift the latest sink comes
+to about 3.97 ns, still 0.17 ns above the window. The trials, one designed
+change each, are in the run record of trials t0 to t13.
+
+**What is left.** The correlation path has seven cells after its gate,
+each at 0.38 to 0.45 ns, since every stage above the leaves carries 0.24 to
+0.36 pF of which a third to a half is wire. Three of them only cross the
+2.1 mm from the root to the correlation unit. The leaves are clkbuf_16 at
+0.44 ns behind a 0.35 ns edge, because their polarity is set by the level
+count; clkinv_8 leaves take 0.2 ns but allow only 10 leaves to a level-2
+cell and so added a level in trials t9 and t11. Reaching 3.5 ns needs
+one stage fewer on this path (a level of fanout 18 to 24 at the top of the
+correlation tree, or a trunk that covers the 2.1 mm in two stages without
+slowing the hubs), which the bisection trees have not given.
+
+**Lower bound.** The outline and the kit put the latest correlation sink
+at about 2.9 ns at ss at best. The port and the frozen root mux take
+0.42 ns and the correlation gate at least 0.33 ns (r17's cluster gate
+into 0.010 pF). The correlation unit's 4,167 registers need at least 209
+leaf cells (fanout 20). A clkinv_16 can drive about 0.7 pF within the
+0.75 ns slew limit, so at most 17 clkinv_16 loads and fewer with wire, and
+the 2.1 mm to the unit is 0.48 pF of ruled wire. That is one stage for the
+distance with at most five loads, two levels of at most ten across the
+1.4 x 1.0 mm unit (0.3 pF of wire each), and the leaves: three stages
+after the gate at about 0.68 ns each (0.7 pF) and 0.15 ns for a clkinv_8
+leaf, 2.9 ns in all. The window is therefore open to this outline and
+kit. What the flow
+builds is 3.86 ns at the tree stage, because its stages carry a third of
+the load that the slew limit would allow.
 
 **Regional gate enables.** The enable registers stand beside the gates at
 the root and launch at leaf latency, and the gates' clock pins see the edge
-at 0.45 ns at ss. Setup slack at the gates' enable pins is 7.91 to 8.10 ns
-at ss with the 5% OCV derate and no exception, and hold slack 1.21 to
-1.28 ns at ff (``FLW-0948`` lines of the trial).
+at 0.46 ns at ss. Setup slack at the gates' enable pins is 7.60 to 7.70 ns
+at ss with the 5% OCV derate and no exception, and hold slack 1.36 to
+1.41 ns at ff (``FLW-0948`` lines of trial t13; run r17 routed: 6.50 to
+6.60 ns of setup).
 
 **Choices weighed.**
+
+- The root stays beside the ``core_clk`` pin at the middle of the east
+  edge. We weighed two ways of putting it at the middle of the core sinks
+  (about x = 1,500 um, 1.4 mm west of the pin):
+
+  - A ``core_clk`` pin on the north or south edge, reached through a
+    macro-free channel cut by widening one gap of that macro row, with a
+    clock buffer at the pin. A pin above the correlation unit brings its
+    centre from 2.1 mm to about 1.0 mm from the root, one trunk stage
+    (0.38 ns) less, but the pin's wire down the channel and its buffer
+    cost about 0.3 ns (trials n1 to n3: 490 um of wire on the port's buf_4
+    put the gates' clock pins at 0.93 ns against 0.45 ns), so the
+    correlation sink gains about 0.1 ns while the east, bus and cluster
+    taps move 1.5 to 2 mm from the root. The towers abut north to south,
+    so such a pin faces the next tower, and the chip's clock would have
+    to reach it between towers, where the bus runs. We do not expect the
+    chip's integrator to accept that.
+  - The pin kept on the east edge with a clkinv_16 at the pin and a met4
+    spine to a root mux at the middle. The spine's 1.4 mm takes two
+    stages (about 0.75 ns) in front of the mux for every branch and saves
+    about as much on the correlation and west trunks only, so the latest
+    sink does not move and the east branches come later.
+
+- The macro rows stay as they are. The correlation unit already lies
+  under the five history SRAMs and next to ``u_derand`` and ``u_rocopy``,
+  and the data flow runs west to east from the link pins, so a new order
+  of the rows would not bring the unit nearer to the east edge.
 
 - The gate drives one cell, its trunk inverter. The sdlclkp_4 output is
   weak (0.33 pF maximum, 0.42 ns at ss into one clkbuf_16 and 1.2 ns into

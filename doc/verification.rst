@@ -75,11 +75,13 @@ scan_shift       ``scripts/scan_shift_sim.py``: shifts a        a netlist copy w
 fourstate        ``scripts/fourstate_sim.py``: control outputs  RTL copies with a reset removed
                  known after reset from an all-unknown start
 clock_tree,      ``scripts/clock_report.py``: every core_clk    the first clock tree (insertion 6.0 to 6.4 ns
-clock_insertion, sink (flops and SRAM clock pins) at each       at ss)
-clock_skew,      corner with extracted parasitics; insertion
-gated_share      3.0 to 3.8 ns and skew 0.6 ns at
-                 ss_100C_1v60; share of registers behind the
-                 three regional gates at least 60%
+clock_insertion, sink (flops and SRAM clock pins) at each       at ss); for the inversion count, a copy of
+clock_skew,      corner with extracted parasitics; insertion    r17's tree-stage database with one cluster
+gated_share      3.0 to 3.8 ns and skew 0.6 ns at               register moved onto the trunk inverter's
+                 ss_100C_1v60; share of registers behind the    output (one pin with an odd count)
+                 three regional gates at least 60%; every sink
+                 and gate clock pin behind an even number of
+                 inverters from the root mux
 gate_enable      ``scripts/clock_report.py``: setup slack at    a copy of the func SDC with a 4 ns core_clk
                  ss_100C_1v60 into each regional gate's enable  (-0.870 to -1.120 ns), and one with a false
                  pin, timed as a core_clk path (an exception    path to the correlation gate's enable
@@ -104,8 +106,10 @@ an item that passes.
 
 ``make clock-report`` runs the clock report on the final database with
 sign-off's extraction and ``--branches``, which adds each trunk and side
-branch's earliest and latest sink at every corner. That table carries no
-verdict and serves the run records.
+branch's earliest and latest sink at every corner. The report also lists
+the rising arrival and the falling arrival less half a period at every
+SRAM clock pin and corner, since the SRAMs give read data after the
+falling edge. These tables carry no verdict and serve the run records.
 
 Scan capture
 ~~~~~~~~~~~~

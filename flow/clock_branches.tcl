@@ -85,7 +85,7 @@ proc clock_branches {} {
       }
       dict set trunks $name $sinks
     } elseif {[regexp {^clk_side_\w+_\d+$} $name]} {
-      dict set sides $name [clock_sinks [get_nets -of_objects [get_pins $name/X]]]
+      dict set sides $name [clock_sinks [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]]
     }
   }
   return [list $trunks $sides]

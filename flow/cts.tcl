@@ -199,18 +199,49 @@ foreach pin $core_loads {
   move_loads [list $pin] $tree_root($side)
 }
 
+# STAGE RULES
+# Every repeater, hub and long-wire cell of the core tree is a clkinv_16: a
+# clkbuf_16 is two inverters with a small first one and takes 0.2 ns more
+# at every trunk load (0.49 against 0.28 ns into 0.2 pF at ss). Leaf and
+# end cells set the polarity, so that every sink sees an even number of
+# inversions from the root mux.
+set ::STAGE_SPACING 1000
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Inverting stages a wire of this length takes, one for each started
+# STAGE_SPACING, and none below 300 um.
+proc stages_for {length} {
+  if {$length < 300} {
+    return 0
+  }
+  return [expr {int(ceil($length / double($::STAGE_SPACING)))}]
+}
+
+# A chain of clkinv_16 from (x0, y0) to (x1, y1): count cells evenly
+# spaced, the last one at the end, named prefix, step and suffix. Returns
+# the last output net.
+proc add_chain {prefix suffix count x0 y0 x1 y1 feed} {
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {double($step) / $count}]
+    set feed [add_clock_cell ${prefix}${step}${suffix} clkinv_16 \
+      [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}] $feed]
+  }
+  return $feed
+}
+
 # SIDE BRANCHES
-# A tree spans the box of all its sinks, so a few registers far outside the
-# rest stretch every level of it (run r04: ten correlation dout_register
-# bits by the core edges made that tree 1.8 x 1.9 mm). A sink more than
-# 100 um outside the box that holds the middle 99% of the tree's sinks
-# leaves it, and so does every SRAM clock pin. Each SRAM pin, and the far
-# sinks in each 400 um square (at most 16), take a side branch: a clkbuf_16
-# beside the tree's first top cell, which drives the long wire, and a cell
-# at the group's middle, a clkbuf_4 for an SRAM pin and a clkbuf_16 for
-# registers (a clkbuf_8 gave 0.18 ns clock-pin slew at tt over four far
-# sinks). A clkinv_8 on the trunk wire feeds the side branches of one tree
-# and puts back the trunk inverter's inversion.
+# A few registers far outside the rest stretch every level of a tree (run
+# r04: ten correlation dout_register bits by the core edges made that tree
+# 1.8 x 1.9 mm). Every SRAM clock pin, and the sinks more than 100 um
+# outside the box of the middle 99% of their tree (groups of at most 16 in
+# each 400 um square), take a side branch from the trunk cell at the root:
+# a side root clkinv_8, a side clkinv_16 for every four groups, one long
+# wire for each group repeated by clkinv_16 cells, and an end cell at the
+# group's middle whose kind sets the polarity (clkbuf_4 or clkinv_4 for an
+# SRAM pin, clkbuf_16 or clkinv_8 for registers).
 proc side_groups {net} {
   set sinks {}
   set groups {}
@@ -221,7 +252,7 @@ proc side_groups {net} {
     set x [expr {$x / double($dbu)}]
     set y [expr {$y / double($dbu)}]
     if {[[$pin getInst] isBlock]} {
-      lappend groups [list clkbuf_4 [list [list $pin $x $y]]]
+      lappend groups [list sram [list [list $pin $x $y]]]
     } else {
       lappend sinks [list $pin $x $y]
     }
@@ -245,7 +276,7 @@ proc side_groups {net} {
   }
   dict for {square members} $squares {
     for {set first 0} {$first < [llength $members]} {incr first 16} {
-      lappend groups [list clkbuf_16 [lrange $members $first [expr {$first + 15}]]]
+      lappend groups [list registers [lrange $members $first [expr {$first + 15}]]]
     }
   }
   return $groups
@@ -261,15 +292,39 @@ proc middle {items} {
   return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
-proc build_side {branch groups feed x y row} {
-  set side [add_clock_cell clk_side_$branch clkinv_8 [expr {$x + 10}] [expr {$y + $row}] $feed]
+# inversions: the count of inversions from the root mux to the side
+# cell's input.
+proc build_side {branch groups feed x y row inversions} {
+  set feed [add_clock_cell clk_side_root_$branch clkinv_8 [expr {$x + 10}] $y $feed]
+  incr inversions
   set index 0
   set moved 0
   foreach group $groups {
-    lassign $group cell members
-    set long [add_clock_cell clk_side_${branch}_$index clkbuf_16 [expr {$x + 10}] \
-      [expr {$y + (2 + $index) * $row}] $side]
+    # One side clkinv_16 for every four long wires: in trial t3a one
+    # clkinv_8 drove nine long-wire cells (0.37 pF).
+    if {$index % 4 == 0} {
+      set name [expr {$index ? "clk_side_${branch}_s[expr {$index / 4}]" : "clk_side_$branch"}]
+      set side [add_clock_cell $name clkinv_16 [expr {$x + 10}] [expr {$y + $row}] $feed]
+    }
+    lassign $group kind members
+    set start_x [expr {$x + 10}]
+    set start_y [expr {$y + (2 + $index) * $row}]
     lassign [middle $members] end_x end_y
+    set count [expr {max(1, [stages_for [distance [list $start_x $start_y] [list $end_x $end_y]]])}]
+    # The first long-wire cell stands beside the side cell and carries the
+    # branch's name; the others repeat the wire toward the group.
+    set long [add_clock_cell clk_side_${branch}_$index clkinv_16 $start_x $start_y $side]
+    if {$count > 1} {
+      set long [add_chain clk_side_${branch}_${index}_r "" [expr {$count - 1}] $start_x $start_y \
+        [expr {$start_x + ($end_x - $start_x) * ($count - 1) / double($count)}] \
+        [expr {$start_y + ($end_y - $start_y) * ($count - 1) / double($count)}] $long]
+    }
+    set odd [expr {($inversions + 1 + $count) % 2}]
+    if {$kind eq "sram"} {
+      set cell [expr {$odd ? "clkinv_4" : "clkbuf_4"}]
+    } else {
+      set cell [expr {$odd ? "clkinv_8" : "clkbuf_16"}]
+    }
     set end [add_clock_cell clk_end_${branch}_$index $cell $end_x $end_y $long]
     move_loads [lmap member $members {lindex $member 0}] $end
     incr moved [llength $members]
@@ -279,21 +334,11 @@ proc build_side {branch groups feed x y row} {
 }
 
 # TREES
-# Each tree is cut by recursive bisection of its sinks, so that its depth
-# follows the sink count and not the region's size: at most 20 sinks (the
-# SDC's fanout limit) within 120 um (half perimeter) to a leaf cell, at most
-# 12 leaf cells within 500 um to a level-2 cell, and at most 6 cells within
-# 1,000 um above that, until at most three top cells are left, which the
-# trunk wire drives. Nine cells or fewer go to three top cells whatever
-# their spread: on the r09 placement the 1,000 um limit cut the seven
-# level-3 cells of the correlation tree into pairs twice more, and its
-# latest sink came 0.95 ns after the r08 placement's. On the r08 placement one top cell at the trunk's end
-# driving the whole correlation region took 0.73 ns at ss with a 0.6 ns
-# edge, and two or three take one level less. Every level above the leaves
-# is a clkinv_16, and the leaves are clkbuf_16 or clkinv_8, whichever makes
-# the count of inversions from the root even with the trunk inverter's. A
-# clkbuf_8 leaf reached 0.149 ns clock-pin slew at tt, against the 0.15 ns
-# limit.
+# Recursive bisection: at most 20 sinks within 120 um (half perimeter) to a
+# leaf, at most 18 clkbuf_16 leaves within 700 um or 10 clkinv_8 leaves
+# within 500 um to a level-2 cell, then groups of four, until nine top
+# cells or fewer are left. Levels above the leaves are clkinv_16. A clkbuf_8
+# leaf reached 0.149 ns clock-pin slew at tt, against the 0.15 ns limit.
 proc spread {items} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -320,10 +365,32 @@ proc bisect {items size limit} {
     [bisect [lrange $sorted $cut end] $size $limit]]
 }
 
+# The groups of each level, leaves first, until at most nine top cells are
+# left; the trunk's hubs drive those (TRUNK STAGES).
+proc tree_levels {items l2size l2spread} {
+  set levels {}
+  while 1 {
+    if {![llength $levels]} {
+      set groups [bisect $items 20 120]
+    } elseif {[llength $levels] == 1} {
+      set groups [bisect $items $l2size $l2spread]
+    } else {
+      set groups [bisect $items 4 1e9]
+    }
+    lappend levels $groups
+    if {[llength $groups] <= 9} break
+    set items {}
+    foreach group $groups {
+      lappend items [list [llength $items] {*}[middle $group]]
+    }
+  }
+  return $levels
+}
+
 # Cells from the top level down to level 2, then the leaf cell that makes
-# the count of inversions even.
-proc level_cells {count} {
-  set inversions 1
+# the count of inversions even. inversions: the count from the root mux
+# to the top cells' input.
+proc level_cells {count inversions} {
   set cells {}
   for {set level $count} {$level > 1} {incr level -1} {
     lappend cells clkinv_16
@@ -337,8 +404,8 @@ proc level_cells {count} {
   return [lreverse $cells]
 }
 
-# Returns the top cell's position.
-proc build_tree {net branch} {
+# Returns the top cells' positions.
+proc build_tree {net branch inversions} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set items {}
@@ -348,30 +415,17 @@ proc build_tree {net branch} {
     lappend items [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
-  set levels {}
-  while 1 {
-    if {![llength $levels]} {
-      set groups [bisect $items 20 120]
-    } elseif {[llength $items] <= 4} {
-      set groups [list $items]
-    } elseif {[llength $items] <= 9} {
-      set groups [bisect $items 3 1e9]
-    } elseif {[llength $levels] == 1} {
-      set groups [bisect $items 12 500]
-    } else {
-      set groups [bisect $items 6 1000]
-    }
-    lappend levels $groups
-    if {[llength $groups] <= 3} break
-    set items {}
-    foreach group $groups {
-      lappend items [list [llength $items] {*}[middle $group]]
-    }
+  # A clkinv_8 leaf loads its driver with 0.022 pF against 0.008 pF for a
+  # clkbuf_16, so a level-2 cell takes at most 8 clkinv_8 leaves or 12
+  # clkbuf_16 leaves; the leaf cell follows from the level count.
+  set levels [tree_levels $items 18 700]
+  if {[lindex [level_cells [llength $levels] $inversions] 0] eq "clkinv_8"} {
+    set levels [tree_levels $items 10 500]
   }
-
   set count [llength $levels]
-  set cells [level_cells $count]
+  set cells [level_cells $count $inversions]
   set made 0
+  set tops {}
   for {set level 1} {$level <= $count} {incr level} {
     set cell [lindex $cells $level-1]
     set index 0
@@ -379,6 +433,7 @@ proc build_tree {net branch} {
       lassign [middle $group] x y
       if {$level == $count} {
         set name clk_top_${branch}_$index
+        lappend tops [list $x $y]
       } else {
         set name clk_leaf_${branch}_l${level}_$index
       }
@@ -396,84 +451,73 @@ proc build_tree {net branch} {
     }
   }
   utl::info FLW 937 "[$net getName]: tree of $count levels, $made cells."
-  return [location [$block findInst clk_top_${branch}_0]]
+  return $tops
 }
 
+# TRUNK STAGES
+# A trunk takes one inverting stage for each started STAGE_SPACING from its
+# trunk cell to the centre of its tree's sinks: repeaters along the way, the
+# last at that centre, then the hubs, each over three top cells. The count
+# is fixed before the tree is built, since it sets the leaves' polarity.
+# Side branches start at the root: hung below the first top cell, the
+# correlation tree's SRAM pins were the latest sinks of run r17's tree
+# stage (4.96 ns). The stages stand before the branches are balanced
+# (post_cts.tcl); repeaters added to balanced trunks in run r06 made the
+# correlation gate's sinks 0.4 ns later.
 foreach branch [lsort [array names tree_root]] {
   set net $tree_root($branch)
+  set driver [$block findInst clk_trunk_$branch]
+  set origin [location $driver]
   set groups [side_groups $net]
   foreach group $groups {
     foreach member [lindex $group 1] {
       [lindex $member 0] disconnect
     }
   }
-  lassign [build_tree $net $branch] x y
-  if {[llength $groups]} {
-    build_side $branch $groups $net $x $y $row
-  }
-}
-
-# LONG TRUNKS
-# Routed, a trunk wire slews far more than its placement estimate says: in
-# run r10 the correlation trunk's 2.0 mm to its one repeater reached
-# 0.89 ns at ss (estimate 0.48 ns), that repeater's spread to top cells up
-# to 1.0 mm away 0.77 ns, the west trunk 0.78 ns and the fit trunk's
-# 1.3 mm 0.77 ns, against 0.75 ns; the routed trunks carry pin stubs on
-# met1 and met2 and detours. So a trunk whose farthest load lies over
-# TRUNK_SPACING from its inverter takes a hub clkbuf_16 at the centre of
-# its loads, which drives them, and clkbuf_16 repeaters evenly between
-# inverter and hub, no two stages over TRUNK_SPACING apart. A load still
-# over TRUNK_SPREAD from the hub takes a repeater halfway to it. The stages
-# are in place before the branches are balanced (post_cts.tcl); a first
-# ECO that put repeaters on balanced trunks made the correlation gate's
-# sinks 0.4 ns later (run r06).
-set TRUNK_SPACING 1000
-set TRUNK_SPREAD 700
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-foreach branch [lsort [array names tree_root]] {
-  set driver [$block findInst clk_trunk_$branch]
-  set net [[$driver findITerm Y] getNet]
-  set origin [location $driver]
-  set far 0
-  set loads {}
-  set sx 0.0
-  set sy 0.0
+  set sinks {}
   foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set at [location [$pin getInst]]
-    lappend loads [list $pin $at]
-    set far [expr {max($far, [distance $origin $at])}]
-    set sx [expr {$sx + [lindex $at 0]}]
-    set sy [expr {$sy + [lindex $at 1]}]
-  }
-  if {$far <= $TRUNK_SPACING} continue
-  set centre [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
-  lassign $origin x0 y0
-  lassign $centre cx cy
-  set steps [expr {int(ceil([distance $origin $centre] / double($TRUNK_SPACING)))}]
-  set feed $net
-  for {set step 1} {$step < $steps} {incr step} {
-    set share [expr {double($step) / $steps}]
-    set feed [add_clock_cell clk_trunk_${branch}_${step}_repeater clkbuf_16 \
-      [expr {$x0 + ($cx - $x0) * $share}] [expr {$y0 + ($cy - $y0) * $share}] $feed]
-  }
-  set hub [add_clock_cell clk_trunk_${branch}_repeater clkbuf_16 $cx $cy $feed]
-  set spread 0
-  foreach load $loads {
-    lassign $load pin at
-    if {[distance $centre $at] > $TRUNK_SPREAD} {
-      incr spread
-      set pin_net [add_clock_cell clk_trunk_${branch}_far${spread}_repeater clkbuf_16 \
-        [expr {($cx + [lindex $at 0]) / 2}] [expr {($cy + [lindex $at 1]) / 2}] $hub]
-      move_loads [list $pin] $pin_net
-    } else {
-      move_loads [list $pin] $hub
+    if {[$pin isInputSignal]} {
+      lassign [$pin getAvgXY] found x y
+      lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
-  utl::info FLW 939 [format "clk_trunk_%s: farthest load %.0f um, %d repeaters to a hub at the loads' centre (%.0f um), %d beyond it." \
-    $branch $far [expr {$steps - 1}] [distance $origin $centre] $spread]
+  set stages [expr {max(1, [stages_for [distance $origin [middle $sinks]]])}]
+  set tops [build_tree $net $branch [expr {1 + $stages}]]
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads [list $pin {*}[location [$pin getInst]]]
+    }
+  }
+  if {[llength $groups]} {
+    lassign $origin x y
+    build_side $branch $groups $net $x $y $row 1
+  }
+  set centre [middle $loads]
+  lassign $origin x0 y0
+  lassign $centre cx cy
+  set feed $net
+  if {$stages > 1} {
+    set feed [add_chain clk_trunk_${branch}_ _repeater [expr {$stages - 1}] $x0 $y0 $cx $cy $feed]
+  }
+  # Hubs of three: in trial t4 hubs of four over 1,400 um carried 0.47 pF
+  # (0.72 ns at ss).
+  set hubs [bisect $loads 3 1e9]
+  set index 0
+  set far 0
+  foreach group $hubs {
+    lassign [middle $group] hx hy
+    set name [expr {$index ? "clk_trunk_${branch}_hub${index}_repeater" : "clk_trunk_${branch}_repeater"}]
+    set hub [add_clock_cell $name clkinv_16 $hx $hy $feed]
+    foreach load $group {
+      lassign $load pin x y
+      set far [expr {max($far, [distance $origin [list $x $y]])}]
+      move_loads [list $pin] $hub
+    }
+    incr index
+  }
+  utl::info FLW 939 [format "clk_trunk_%s: farthest load %.0f um, %d clkinv_16 stages to the loads' centre (%.0f um), %d hubs." \
+    $branch $far $stages [distance $origin $centre] $index]
 }
 
 # RX AND RO ROOTS
@@ -602,7 +646,7 @@ foreach name {met3 met4} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk_|scan_|side_\w+_\d+$)} [$inst getName]]} {
+  if {[regexp {^clk_(trunk_|scan_|side_\w+_\d+(_r\d+)?$)} [$inst getName]]} {
     foreach pin [$inst getITerms] {
       if {[$pin isOutputSignal]} {
         assign_ndr -ndr clock_trunk -net [[$pin getNet] getName]

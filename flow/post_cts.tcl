@@ -191,6 +191,22 @@ proc report_branches {branches id} {
 }
 report_branches $branches 944
 
+# The clock path of each trunk branch's latest sink before padding, stage
+# by stage, for the stage budget (doc/plan.rst).
+dict for {name sinks} $trunks {
+  set latest ""
+  set late -1e9
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $late} {
+      set late $arrival
+      set latest $pin
+    }
+  }
+  utl::info FLW 1034 [format "branch %s: latest sink %s at %.3f ns before padding" $name [get_full_name $latest] $late]
+  report_checks -path_delay max -from $latest -format full_clock_expanded -fields {cap slew fanout} -digits 3
+}
+
 # ROOT DELAY
 # The latest branch takes no padding. Delay cells in front of the gates and
 # the root buffer move every sink together until the latest one reaches the

@@ -47,7 +47,7 @@ if {{$root eq ""}} {{
 }}
 puts "ROOT [$root getName]"
 
-proc walk {{net gated repeaters branch}} {{
+proc walk {{net gated repeaters branch inversions}} {{
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {{
     set cell [get_cells -of_objects $pin]
     set lib [get_lib_cells -of_objects $cell]
@@ -62,20 +62,24 @@ proc walk {{net gated repeaters branch}} {{
         set branch [get_name $cell]
       }}
       if {{$output ne ""}} {{
-        walk $output $gated [expr {{$repeaters + 1}}] $branch
+        walk $output $gated [expr {{$repeaters + 1}}] $branch \
+          [expr {{$inversions + [get_property $lib is_inverter]}}]
       }}
     }} elseif {{[get_property $pin is_register_clock]}} {{
       set kind [expr {{[get_property $lib is_memory] ? "sram" : "register"}}]
       set arrival [get_property $pin arrival_max_rise]
-      puts "SINK $gated $kind $repeaters $branch $arrival [get_full_name $pin]"
+      set fall [get_property $pin arrival_max_fall]
+      puts "SINK $gated $kind $repeaters $branch $inversions $arrival $fall [get_full_name $pin]"
     }} elseif {{[get_property $pin is_clock] && $output ne ""}} {{
-      walk $output 1 $repeaters $branch
+      puts "GATECLK $inversions [get_full_name $pin]"
+      walk $output 1 $repeaters $branch $inversions
     }} else {{
       puts "OTHER [get_full_name $pin]"
     }}
   }}
 }}
-walk [get_nets [$root getName]] 0 0 root
+puts "PERIOD [get_property [get_clocks core_clk] period]"
+walk [get_nets [$root getName]] 0 0 root 0
 
 # REGIONAL GATE ENABLES
 foreach inst [$block getInsts] {{
@@ -155,12 +159,19 @@ def measure(corner, args, threads):
     sinks = []
     others = []
     gates = []
+    gate_clocks = []
+    period = None
     for line in lines:
-        fields = line.split(maxsplit=6)
+        fields = line.split(maxsplit=8)
         if fields and fields[0] == "SINK":
-            gated, kind, repeaters, branch, arrival, pin = fields[1:]
+            gated, kind, repeaters, branch, inversions, arrival, fall, pin = fields[1:]
             sinks.append({"gated": gated == "1", "kind": kind, "repeaters": int(repeaters),
-                          "branch": branch, "arrival": float(arrival), "pin": pin})
+                          "branch": branch, "inversions": int(inversions), "arrival": float(arrival),
+                          "fall": float(fall), "pin": pin})
+        elif fields and fields[0] == "GATECLK":
+            gate_clocks.append({"inversions": int(fields[1]), "pin": fields[2]})
+        elif fields and fields[0] == "PERIOD":
+            period = float(fields[1])
         elif fields and fields[0] == "OTHER":
             others.append(fields[1])
         elif fields and fields[0] == "GATE":
@@ -171,7 +182,11 @@ def measure(corner, args, threads):
         raise Unreadable(f"no sink of core_clk found at {corner}")
     if not gates:
         raise Unreadable(f"no regional gate found at {corner}")
-    return sinks, others, gates
+    if not gate_clocks:
+        raise Unreadable(f"no regional gate clock pin found at {corner}")
+    if period is None:
+        raise Unreadable(f"no core_clk period read at {corner}")
+    return sinks, others, gates, gate_clocks, period
 
 
 # A branch is the tree below a trunk inverter or a side branch's long-wire
@@ -179,7 +194,7 @@ def measure(corner, args, threads):
 def print_branches(results):
     corners = list(results)
     print(f"{'Branch':<22} {'Sinks':>6} " + " ".join(f"{corner:>15}" for corner in corners))
-    names = sorted({sink["branch"] for sinks, _, _ in results.values() for sink in sinks})
+    names = sorted({sink["branch"] for sinks, *_ in results.values() for sink in sinks})
     for name in names:
         cells = []
         count = 0
@@ -220,7 +235,7 @@ def main():
         sys.exit(2)
 
     print(f"{'Corner':<14} {'Sinks':>6} {'Min':>7} {'Max':>7} {'Mean':>7} {'Skew':>7}   (ns, late rising arrival)")
-    for corner, (sinks, _, _) in results.items():
+    for corner, (sinks, *_) in results.items():
         arrivals = [sink["arrival"] for sink in sinks]
         print(f"{corner:<14} {len(arrivals):>6} {min(arrivals):>7.3f} {max(arrivals):>7.3f} "
               f"{statistics.mean(arrivals):>7.3f} {max(arrivals) - min(arrivals):>7.3f}")
@@ -228,7 +243,20 @@ def main():
     if args.branches:
         print_branches(results)
 
-    sinks, others, gates = results[LIMIT_CORNER]
+    # The SRAMs take address and controls on the rising edge and give read
+    # data after the falling one, so the falling edge's own insertion sets
+    # the half-cycle read: fall arrival less half the period, against the
+    # rising insertion (design review row 21).
+    print(f"{'SRAM clock pin':<34} " + " ".join(f"{corner + ' rise/fall':>25}" for corner in results))
+    srams = sorted({sink["pin"] for sinks, *_ in results.values() for sink in sinks if sink["kind"] == "sram"})
+    for pin in srams:
+        cells = []
+        for corner, (sinks, _, _, _, period) in results.items():
+            sink = next(item for item in sinks if item["pin"] == pin)
+            cells.append(f"{sink['arrival']:>11.3f}/{sink['fall'] - period / 2:<13.3f}")
+        print(f"{pin:<34} " + " ".join(cells))
+
+    sinks, others, gates, gate_clocks, _ = results[LIMIT_CORNER]
     registers = [sink for sink in sinks if sink["kind"] == "register"]
     gated = sum(sink["gated"] for sink in registers)
     share = gated / len(registers) if registers else 0.0
@@ -244,6 +272,11 @@ def main():
                  f"{len(bare)} sinks hang on the root or a gate output, first {bare[0]}" if bare else "")
     report.check(not others, "clock_tree", "the clock reaches only registers, SRAMs, buffers and gates",
                  f"{len(others)} other pins, first {others[0]}" if others else "")
+    # A sink or gate clock pin behind an odd count of inverters from the root
+    # mux is clocked on the falling edge (design review row 25).
+    odd = [item["pin"] for item in sinks + gate_clocks if item["inversions"] % 2]
+    report.check(not odd, "clock_tree", "every sink and gate clock pin sees an even count of inversions from the root mux",
+                 f"{len(odd)} pins with an odd count, first {odd[0]}" if odd else "")
     low, high = args.insertion
     arrivals = [sink["arrival"] for sink in sinks]
     report.check(min(arrivals) >= low, "clock_insertion", f"insertion at {LIMIT_CORNER} is at least {low} ns", f"{min(arrivals):.3f} ns")
