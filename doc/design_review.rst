@@ -5,10 +5,13 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below has a
 failing case that was shown, the fix that went into the plan, and the test or
 run that now covers it. Rows 1 to 9 come from the first review of the plan,
-rows 10 to 14 from a second one, and rows 15 to 26 from a third, of the
+rows 10 to 14 from a second one, rows 15 to 26 from a third, of the
 clock trunk's stage budget, which read only the specification and the plan
 and worked single-path cases in OpenSTA with the kit's Liberty at ss, tt and
-ff. Rows 15 to 26 are findings against a budget that was not yet built, so
+ff, and rows 27 to 35 from a fourth, of the rebuilt clock structure and its
+budget, which read the requirements and the updated plan (and the SRAMs'
+LEF and Liberty for their clock pins) and worked single-path cases the same
+way. Rows 15 to 26 are findings against a budget that was not yet built, so
 their fix and status say what is planned and what has run. The status column says what the named test
 or run showed on the design at W = 6, with the bench and mutation runs of
 ``signoff run --only lock,design,bench,mutants``.
@@ -327,3 +330,96 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        towers' Liberty views, not closed on the budgets (integration notes).
      - chip-level timing with the block's views
      - open
+   * - 27
+     - The rebuilt clock structure's latest correlation sink is 3.863 ns at
+       ss at the tree stage (trial t13), 3.96 to 4.03 ns with r17's routed
+       drift, over the 3.8 ns limit.
+     - misses the insertion limit
+     - Fewer or lighter stages on the correlation path. The review's single
+       path (the trunk's second cell driving the top cells, no centre
+       repeater or hub) gave 3.36 ns derated; built (trial t15b) that cell
+       carried 0.90 pF with a 0.88 ns edge and the sink came to 3.835 ns.
+     - tree-stage trials, then a routed run with sign-off's extraction
+     - open; best at the tree stage 3.789 ns before padding and 3.488 to
+       3.809 ns after (trials t15 and t17, trunk stages spaced evenly)
+   * - 28
+     - A side-branch end cell over a 400 um square of far registers can
+       carry 0.19 to 0.25 pF and slew 0.21 to 0.28 ns at tt, over the
+       0.15 ns clock-pin limit.
+     - misses a slew limit
+     - Cut wide side groups like leaves (20 sinks within 120 um) where the
+       clock report shows a pin near the limit.
+     - the clock-pin slew at tt (sign-off's clocks check; a tt slew
+       reading on the tree-stage database)
+     - trial t13 at the tree stage: worst side-branch register clock pin
+       0.034 ns at tt (r17: 0.043 ns; r17 routed passed the clocks check
+       at 0.101 ns); not changed
+   * - 29
+     - Where the leaf count makes a clkinv_8 leaf cost exactly one more
+       level, both leaf types give the same parity, and with an odd count
+       no leaf would be legal.
+     - breaks function
+     - The flow takes the leaf from the final level count (a level-2 cell
+       of 10 leaves may then carry clkbuf_16 leaves), so the count is even
+       in every case; the plan's text says so.
+     - the clock report's inversion count (own check clock_tree)
+     - trials t12, t13 and t17: even everywhere
+   * - 30
+     - The plan does not say what drives a gated region's side root; on the
+       root mux or root buffer the correlation branch's SRAM pins and far
+       registers would run ungated.
+     - breaks function
+     - The side root hangs on the trunk cell's output, behind the gate (the
+       gate still drives only its trunk cell); the plan says so.
+     - the clock report (gated share, and each sink's gate); sign-off's
+       equivalence check
+     - trials t13 and t17: 88.0% of registers behind the gates, as in r17
+   * - 31
+     - The plan's lower bound of 2.9 ns assumed 0.68 ns for a 0.7 pF stage
+       with a 0.2 ns input edge; timed with its own edges the structure
+       gives 3.70 ns, above the window, so heavier stages are slower here.
+     - wrong budget
+     - Bound rebuilt from the fewest stages at their measured delays on the
+       built paths (design plan, Stage budget).
+     - single-path cases in OpenSTA; trial t15b
+     - bound corrected (about 3.1 to 3.3 ns); trial t15b confirms that a
+       0.9 pF stage is slower and breaks the slew limit
+   * - 32
+     - Port-1 SRAM clock pins face the edge channel, 410 to 450 um from the
+       logic band, so an end cell at the band's edge would slew 0.19 to
+       0.29 ns at tt.
+     - misses a slew limit
+     - Each SRAM end cell stands at its pin (the group's middle is the pin),
+       in the edge channel's rows.
+     - the clock report's SRAM slew at tt; sign-off's clocks check
+     - trial t13: worst SRAM clock pin 0.065 ns at tt at the tree stage
+       (``u_hist1/u_macro/clk1``); r17 routed passed
+   * - 33
+     - With the last repeater at the trunk's centre, a trunk of 1 to 2 mm
+       puts its whole length on the trunk cell (up to 0.51 pF, and 0.89 pF
+       with a routed detour like run r14's), against 0.25 pF planned.
+     - misses a slew limit
+     - Space the repeaters at the distance over the stage count, the hubs
+       last, so that no trunk wire exceeds STAGE_SPACING.
+     - sign-off's slew check on the ruled nets
+     - trials t15 and t17: the cluster and middle trunk cells drive about
+       0.6 mm and the correlation trunk's stages 0.7 mm; adopted
+   * - 34
+     - The root mux passes the falling edge 0.19 ns later than the rising
+       one, so the SRAMs' low phase, in which they read, is shorter than
+       half a period.
+     - note
+     - Read the fall arrival at every SRAM clock pin (row 21) and keep the
+       reads timed by sign-off on it.
+     - the clock report's SRAM table; sign-off's slack check
+     - r17 routed: fall 0.16 to 0.38 ns later than half a period after
+       the rise at ss, reads met (+1.064 ns, estimate)
+   * - 35
+     - The weighed root alternatives carry wrong figures: a north pin with
+       the mux and gates at the pin saves 0.35 to 0.7 ns on the correlation
+       trunk, not 0.1 ns, and an east spine costs about 0.5 ns, not 0.75.
+     - note
+     - Figures corrected; the north pin still loses because the fit gate's
+       6,482 sinks would lie about 2.3 mm from the root.
+     - none
+     - plan corrected

@@ -563,24 +563,27 @@ pin sees an even number of inversions from the root mux, which the clock
 report checks.
 
 - **Trunk.** A trunk takes one inverting stage for each started 1,000 um
-  (``STAGE_SPACING``, at least one) from its trunk cell to the centre of
-  its tree's sinks. The last stage is the hubs: the top cells are grouped
-  three at a time by position, and each group takes a hub clkinv_16 at its
-  middle. The other stages are clkinv_16 repeaters evenly along the way,
-  the last of them at the centre, where it drives the hubs. Routed on the
-  ``clock_trunk`` rule, a trunk net carried 0.18 to 0.19 pF over about
-  800 um in run r17 (sign-off's extraction at ss), so a 1,000 um stage
+  (``STAGE_SPACING``, at least one, Manhattan distance) from its trunk
+  cell to the centre of its tree's sinks. The last stage is the hubs: the
+  top cells are grouped three at a time by position, and each group takes
+  a hub clkinv_16 at its middle. The other stages are clkinv_16 repeaters
+  evenly along the way, so that no trunk wire is longer than 1,000 um.
+  Routed on the ``clock_trunk`` rule, a trunk net carried 0.18 to 0.19 pF
+  over about 800 um in run r17 (sign-off's extraction at ss), so a stage
   loads its driver with about 0.25 pF. The count of stages sets the
   polarity of the leaves.
 - **Trees.** Each tree is cut by recursive bisection: at most 20 sinks
-  within 120 um to a leaf cell; at most 18 leaves within 700 um to a
-  level-2 cell where the leaves are clkbuf_16 (0.008 pF each), or 10 within
-  500 um where they are clkinv_8 (0.022 pF); above that, groups of four by
-  position, until nine top cells or fewer are left.
+  within 120 um to a leaf cell, then at most 18 leaves within 700 um to a
+  level-2 cell, then groups of four by position, until nine top cells or
+  fewer are left. The leaf is a clkbuf_16 (0.008 pF) or a clkinv_8
+  (0.022 pF), whichever makes the count of inversions even. Where that is
+  a clkinv_8, the tree is cut again with at most 10 leaves within 500 um to
+  a level-2 cell, and the leaf is chosen again from the new level count,
+  so every tree has a legal leaf.
 - **Side branches.** Each SRAM clock pin, and the far sinks in each 400 um
   square (at most 16, registers more than 100 um outside the box of the
-  middle 99% of their tree), leave the tree. A side root clkinv_8 beside
-  the trunk cell, at the root, feeds one side clkinv_16 for every four
+  middle 99% of their tree), leave the tree. A side root clkinv_8 on the
+  trunk cell's output, behind the gate, feeds one side clkinv_16 for every four
   groups; each group's long wire starts at a clkinv_16 (the branch's
   named cell, ``clk_side_NAME_N``), is repeated by clkinv_16 cells no more
   than 1,000 um apart, and ends at a cell at the group's middle (clkbuf_4
@@ -620,7 +623,8 @@ arrivals with the func SDC (buf_4 port driver, late derate 1.05), as the
 clock report reads them.
 
 **Cells.** One cell driving a lumped load in OpenSTA with the kit's
-Liberty, 0.2 ns input edge (delay / output edge, ns):
+Liberty, driven by a clkbuf_16 (input edge about 0.22 ns at ss and 0.1 ns
+at ff; delay / output edge, ns):
 
 ============= ============= ============= ============= =============
 Load (pF)     0.1           0.2           0.3           0.4
@@ -669,74 +673,76 @@ to 5.028 ns in all (+0.167). We budget +0.10 ns at the top for the
 routed drift of the new structure, whose trunk is the same kind of net and
 whose upper tree levels are lighter.
 
-**New structure at the tree stage.** Trial t13 (commit with this plan, the
-flow's tree stage on run r17's placement) puts the latest sink of each
+**New structure at the tree stage.** Trial t17 (the committed scripts,
+the flow's tree stage on run r17's placement) puts the latest sink of each
 trunk branch, before padding, at:
 
-=================== ========== ======== ============================= ==========
+=================== ========== ======== ============================= ============
 Branch              Sinks      Trunk    Cells after the gate or root  Latest
-=================== ========== ======== ============================= ==========
-correlation gate    4,167      2.1 mm   3 trunk, hub, 3 tree levels   3.863
-west tap            639        2.7 mm   3 trunk, hub, 3 tree levels   3.491
+=================== ========== ======== ============================= ============
+correlation gate    4,167      2.1 mm   3 trunk, hub, 3 tree levels   3.789
+west tap            639        2.7 mm   3 trunk, hub, 3 tree levels   3.508
 fit gate            6,482      0.8 mm   1 trunk, hub, 3 tree levels   3.321
-cluster gate        2,751      1.2 mm   2 trunk, hub, 3 tree levels   3.064
-middle tap          652        1.2 mm   2 trunk, hub, 2 tree levels   2.990
-east and bus taps   158 to 192 0.3 to 1 1 trunk, hub, 2 or 3 levels   2.22 to 2.68
+cluster gate        2,751      1.2 mm   2 trunk, hub, 3 tree levels   2.953
+middle tap          652        1.2 mm   2 trunk, hub, 2 tree levels   2.917
+east and bus taps   158 to 192 0.3 to 1 1 trunk, hub, 2 or 3 levels   2.14 to 2.68
 side branches (16)  1 to 4     at root  long wires from the root      3.1 to 3.4
-=================== ========== ======== ============================= ==========
+=================== ========== ======== ============================= ============
 
 The correlation path, stage by stage (ss, placement estimate):
 
-=============================================== ======= ============
-Stage (trial t13, correlation branch)           Load    Delay (ns)
-=============================================== ======= ============
-port and root mux                               0.031   0.460
-correlation gate (sdlclkp_4)                    0.048   0.514
-trunk cell and two repeaters (clkinv_16)        0.24-28 1.132
-hub (clkinv_16, three top cells)                0.364   0.421
-top cell (clkinv_16, four level-2 cells)        0.304   0.452
-level 2 (clkinv_16, 18 leaves)                  0.342   0.445
-leaf (clkbuf_16, 20 sinks) and sink pin         0.075   0.439
-sink                                                    **3.863**
-=============================================== ======= ============
+=============================================== ========== ============
+Stage (trial t17, correlation branch)           Load (pF)  Delay (ns)
+=============================================== ========== ============
+port and root mux                               0.031      0.460
+correlation gate (sdlclkp_4)                    0.048      0.514
+trunk cell and two repeaters (clkinv_16)        0.19-0.33  0.988
+hub (clkinv_16, three top cells)                0.364      0.486
+top cell (clkinv_16, four level-2 cells)        0.304      0.457
+level 2 (clkinv_16, 18 leaves)                  0.342      0.446
+leaf (clkbuf_16, 20 sinks) and sink pin         0.075      0.439
+sink                                                       **3.789**
+=============================================== ========== ============
 
-After padding the sinks span 3.565 to 3.865 ns at ss (skew 0.300 ns, 604
-delay cells), 1.06 ns earlier at the top than r17's tree stage (4.655 to
-4.926 ns, 1,501 delay cells). With the routed drift the latest sink comes
-to about 3.97 ns, still 0.17 ns above the window. The trials, one designed
-change each, are in the run record of trials t0 to t13.
+After padding the sinks span 3.488 to 3.809 ns at ss (``FLW-0945``; the
+clock report reads 3.479 to 3.809 ns, skew 0.330 ns; 705 delay cells),
+1.12 ns earlier at the top than r17's tree stage (4.655 to 4.926 ns,
+1,501 delay cells). With the routed drift the latest sink comes
+to about 3.91 to 3.98 ns, still above the window. The trials, one designed
+change each, are in the run record of trials t0 to t17.
 
-**What is left.** The correlation path has seven cells after its gate,
-each at 0.38 to 0.45 ns, since every stage above the leaves carries 0.24 to
-0.36 pF of which a third to a half is wire. Three of them only cross the
-2.1 mm from the root to the correlation unit. The leaves are clkbuf_16 at
-0.44 ns behind a 0.35 ns edge, because their polarity is set by the level
-count; clkinv_8 leaves take 0.2 ns but allow only 10 leaves to a level-2
-cell and so added a level in trials t9 and t11. Reaching 3.5 ns needs
-one stage fewer on this path (a level of fanout 18 to 24 at the top of the
-correlation tree, or a trunk that covers the 2.1 mm in two stages without
-slowing the hubs), which the bisection trees have not given.
+**What is left.** The correlation path has seven cells after its gate.
+Two of them only cross the 2.1 mm from the root to the correlation unit
+(0.29 to 0.31 ns each), and the other five each carry 0.30 to 0.36 pF, of
+which a third to a half is wire, at 0.39 to 0.49 ns. The leaves are
+clkbuf_16 at 0.44 ns behind a 0.35 ns edge, because their polarity is set
+by the level count; clkinv_8 leaves take 0.26 ns but allow only 10 leaves
+to a level-2 cell and so added a level in trials t9 and t11. Reaching
+3.5 ns needs one stage fewer on this path or lighter upper levels without
+another level, which the bisection trees have not given. A single stage
+for the trunk's last 1 mm and the top cells (trial t15b) carried 0.90 pF
+and slewed 0.88 ns, over the limit.
 
-**Lower bound.** The outline and the kit put the latest correlation sink
-at about 2.9 ns at ss at best. The port and the frozen root mux take
-0.42 ns and the correlation gate at least 0.33 ns (r17's cluster gate
-into 0.010 pF). The correlation unit's 4,167 registers need at least 209
-leaf cells (fanout 20). A clkinv_16 can drive about 0.7 pF within the
-0.75 ns slew limit, so at most 17 clkinv_16 loads and fewer with wire, and
-the 2.1 mm to the unit is 0.48 pF of ruled wire. That is one stage for the
-distance with at most five loads, two levels of at most ten across the
-1.4 x 1.0 mm unit (0.3 pF of wire each), and the leaves: three stages
-after the gate at about 0.68 ns each (0.7 pF) and 0.15 ns for a clkinv_8
-leaf, 2.9 ns in all. The window is therefore open to this outline and
-kit. What the flow
-builds is 3.86 ns at the tree stage, because its stages carry a third of
-the load that the slew limit would allow.
+**Lower bound.** We count the fewest cells that the distance and the
+sink count need on the correlation path, each at the best delay measured
+for its kind on the built paths at ss. The port and the frozen root mux
+take 0.46 ns, the correlation gate into a clkinv_16 0.51 ns. The 2.1 mm to
+the unit takes two stages at 0.29 ns (a single stage carried 0.9 pF in
+trial t15b). The unit's 4,167 registers need at least 209 leaves (fanout
+20), and the largest fanouts that stayed within the slew limit were three
+top cells to a hub, four level-2 cells to a top cell and 18 leaves to a
+level-2 cell (216 leaves), three levels at 0.42 to 0.45 ns. A clkinv_8
+leaf takes 0.26 ns and a clkbuf_16 leaf 0.44 ns. That is 3.07 to 3.34 ns,
+so the window is open to this outline and kit, by 0.46 to 0.73 ns. A first
+figure of 2.9 ns, with three stages of 0.7 pF at 0.68 ns each, did not
+hold: timed with each stage's own input edge those take 0.84 to 0.87 ns
+(design review row 31).
 
 **Regional gate enables.** The enable registers stand beside the gates at
 the root and launch at leaf latency, and the gates' clock pins see the edge
-at 0.46 ns at ss. Setup slack at the gates' enable pins is 7.60 to 7.70 ns
-at ss with the 5% OCV derate and no exception, and hold slack 1.36 to
-1.41 ns at ff (``FLW-0948`` lines of trial t13; run r17 routed: 6.50 to
+at 0.47 ns at ss. Setup slack at the gates' enable pins is 7.73 to 7.82 ns
+at ss with the 5% OCV derate and no exception, and hold slack 1.32 to
+1.37 ns at ff (``FLW-0948`` lines of trial t17; run r17 routed: 6.50 to
 6.60 ns of setup).
 
 **Choices weighed.**
@@ -747,21 +753,21 @@ at ss with the 5% OCV derate and no exception, and hold slack 1.36 to
 
   - A ``core_clk`` pin on the north or south edge, reached through a
     macro-free channel cut by widening one gap of that macro row, with a
-    clock buffer at the pin. A pin above the correlation unit brings its
-    centre from 2.1 mm to about 1.0 mm from the root, one trunk stage
-    (0.38 ns) less, but the pin's wire down the channel and its buffer
-    cost about 0.3 ns (trials n1 to n3: 490 um of wire on the port's buf_4
-    put the gates' clock pins at 0.93 ns against 0.45 ns), so the
-    correlation sink gains about 0.1 ns while the east, bus and cluster
-    taps move 1.5 to 2 mm from the root. The towers abut north to south,
+    clock buffer at the pin. With the mux and the gates at the pin, the
+    channel's wire becomes the first trunk segment, and the correlation
+    trunk loses one or two of its three cells (0.35 to 0.7 ns). But the
+    fit gate's 6,482 sinks would then lie about 2.3 mm from the root and
+    take two more cells (about 4.0 ns), and the east, bus and cluster taps
+    move 1.5 to 2 mm from the root. The towers abut north to south,
     so such a pin faces the next tower, and the chip's clock would have
     to reach it between towers, where the bus runs. We do not expect the
     chip's integrator to accept that.
   - The pin kept on the east edge with a clkinv_16 at the pin and a met4
-    spine to a root mux at the middle. The spine's 1.4 mm takes two
-    stages (about 0.75 ns) in front of the mux for every branch and saves
-    about as much on the correlation and west trunks only, so the latest
-    sink does not move and the east branches come later.
+    spine to a root mux at the middle. The spine's 1.4 mm costs about
+    0.5 ns (a clkinv_16 into 0.33 pF and a small inverter for polarity) in
+    front of the mux for every branch and saves about as much on the
+    correlation and west trunks only, while the fit gate comes to about
+    3.8 ns, so the latest sink does not move.
 
 - The macro rows stay as they are. The correlation unit already lies
   under the five history SRAMs and next to ``u_derand`` and ``u_rocopy``,

@@ -456,9 +456,11 @@ proc build_tree {net branch inversions} {
 
 # TRUNK STAGES
 # A trunk takes one inverting stage for each started STAGE_SPACING from its
-# trunk cell to the centre of its tree's sinks: repeaters along the way, the
-# last at that centre, then the hubs, each over three top cells. The count
-# is fixed before the tree is built, since it sets the leaves' polarity.
+# trunk cell to the centre of its tree's sinks: repeaters evenly along the
+# way, then the hubs, each over three top cells, so that no trunk wire is
+# longer than STAGE_SPACING. With the last repeater at the centre (trial
+# t13) a trunk of 1 to 2 mm hung whole on its trunk cell. The count is
+# fixed before the tree is built, since it sets the leaves' polarity.
 # Side branches start at the root: hung below the first top cell, the
 # correlation tree's SRAM pins were the latest sinks of run r17's tree
 # stage (4.96 ns). The stages stand before the branches are balanced
@@ -498,7 +500,9 @@ foreach branch [lsort [array names tree_root]] {
   lassign $centre cx cy
   set feed $net
   if {$stages > 1} {
-    set feed [add_chain clk_trunk_${branch}_ _repeater [expr {$stages - 1}] $x0 $y0 $cx $cy $feed]
+    set feed [add_chain clk_trunk_${branch}_ _repeater [expr {$stages - 1}] $x0 $y0 \
+      [expr {$x0 + ($cx - $x0) * ($stages - 1) / double($stages)}] \
+      [expr {$y0 + ($cy - $y0) * ($stages - 1) / double($stages)}] $feed]
   }
   # Hubs of three: in trial t4 hubs of four over 1,400 um carried 0.47 pF
   # (0.72 ns at ss).

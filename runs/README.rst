@@ -47,10 +47,17 @@ of commit b8f099e alone on r15's base database, r16c the stored global
 route guides. r16 is the clean run of 5d52738 and r17 the clean run of
 b8f099e, started side by side (r17 under ``nice``), routing and ECO on
 14 threads each; r16's sign-off was killed for memory, so it has no
-verdict.
+verdict. t0 to t17 are tree stages on copies of r17's placement, on 8
+threads: t0 with the scripts of 5c12a6a, t1 to t12 and t14 to t16b
+designed versions of the clock scripts that were not committed (each
+stopped after the branch balance), t13 the whole stage with the scripts
+of 07651ef (whose comments were edited after it ran), and t17 the whole
+stage with the scripts of the commit that records it. r17r is r17's ECO run again in a copy
+of r17's clone at 14 threads, then sign-off.
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
-reached, and for r08c, r09, g and h its estimates with the built tree. For r04 to r08, r10, r11, r14, r15, r15b and r17 they are sign-off's, in func mode on its own
+reached, and for r08c, r09, g, h, t0 and t13 its estimates with the built tree
+(setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b and r17 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
@@ -109,4 +116,30 @@ r16b  b8f099e 6     ECO, steps 1 and 2 n/r      n/r      n/r      n/r       n/r 
 r16c  ca31390 6     GDS (ECO)          n/r      n/r      n/r      n/r       n/r   5.728            ``r17_clean.rst``
 r16   5d52738 6     sign-off (killed)  n/r      n/r      n/r      0 / n/r   0     5.728            ``r17_clean.rst``
 r17   b8f099e 6     GDS (ECO)          +1.06    0        +0.15    0 / n/r   0     5.728            ``r17_clean.rst``
+t0    5c12a6a 6     clock tree         +1.47    0        +0.10    not run   n/a   5.728            ``r18_clock_trials.rst``
+t1    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t2    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t3a   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t3b   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t4    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t4b   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t5    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t5b   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t6    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t7    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t7b   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t8    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t8b   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t9    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t10   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t11   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t12   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t13   07651ef 6     clock tree         +1.53    0        +0.09    not run   n/a   5.728            ``r18_clock_trials.rst``
+t14   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t15   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t15b  n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t16   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t16b  n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
+t17   (rec.) 6     clock tree         +1.47    0        +0.09    not run   n/a   5.728            ``r18_clock_trials.rst``
+r17r  b8f099e 6     GDS (ECO)          +1.11    0        +0.15    n/r       0     5.728            ``r18_clock_trials.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

@@ -1,4 +1,4 @@
-Trials t0 to t13: the core clock's stages rebuilt, and run r17r
+Trials t0 to t17: the core clock's stages rebuilt, and run r17r
 ===============================================================
 
 Run r17 missed the core clock's insertion window by 1.23 ns at ss
@@ -14,9 +14,10 @@ version at the tree stage.
 
 Each trial is ``make flow-cts`` in a folder of its own, on copies of run
 r17's floorplan and placement databases (their stage sums equal r17's),
-8 threads as the flow sets them. Trials t1 to t12 stop after the branch
-balance (``ONYX_CTS_TRIAL`` set), t0 and t13 run the whole stage with
-repair and the shift-mode step. Figures are late rising arrivals at
+8 threads as the flow sets them. Trials t1 to t12 and t14 to t16b stop
+after the branch balance (``ONYX_CTS_TRIAL`` set); t0, t13 and t17 run the
+whole stage with repair and the shift-mode step. Trials t15 to t16b came
+after the review of the rebuilt plan (design review rows 27 to 35). Figures are late rising arrivals at
 ss_100C_1v60 on the placement estimate: the latest sink of the block
 before padding (``FLW-0946``), the correlation branch before padding
 (``FLW-0944``), and every core sink after the balance (``FLW-0945``).
@@ -51,6 +52,15 @@ t11   t10 with 1,100 um stages ending short of the centre        3.442-4.019 4.0
 t12   t11 with a clkbuf_16 trunk cell where the polarity would   3.547-3.864 3.864    3.563-3.891  694
       ask for clkinv_8 leaves
 t13   t8b's scripts as committed, whole stage                    3.547-3.863 3.863    3.565-3.865  604
+t14   t13 with at most three top cells, which the last trunk     3.402-4.080 4.080    3.779-4.101  1,320
+      stage drives without hubs
+t15   t13 with the repeaters spaced evenly, the hubs last (no    3.472-3.789 3.789    3.488-3.809  705
+      trunk wire over 1,000 um)
+t15b  t15 without the centre repeater and hubs where a trunk     3.516-3.835 3.835    3.535-3.837  715
+      has three stages: its second cell drives the top cells
+t16   t15 with 12 leaves within 500 um to a level-2 cell         3.416-3.848 3.848    3.548-3.870  1,001
+t16b  t15 with 14 leaves within 600 um to a level-2 cell         3.318-3.914 3.914    3.614-3.925  1,434
+t17   t15's scripts as committed, whole stage                    3.472-3.789 3.789    3.488-3.809  705
 ===== ========================================================== =========== ======== ============ =======
 
 t0 reproduces run r17's tree-stage database exactly (``4_cts.odb`` MD5
@@ -78,32 +88,45 @@ What the trials showed:
   as it saved (t12).
 - Longer trunk stages (1,300 and 1,500 um) slowed the stage after them by
   their slow edge and gained nothing (t4b, t7).
+- Driving at most three top cells straight from the last trunk stage
+  saved the hub but added a tree level below it, and the leaves turned
+  clkinv_8 (t14).
+- With the last repeater at the centre, a trunk of 1 to 2 mm hung whole on
+  its trunk cell (review row 33). Spaced evenly with the hubs last, the
+  correlation trunk's stages carry 0.19 to 0.33 pF and its latest sink
+  comes 0.07 ns earlier (t15).
+- Without the centre repeater and hub (the review's single-path case), the
+  correlation trunk's second cell drove six top cells and 1 mm of trunk,
+  0.90 pF with a 0.88 ns edge at ss, over the 0.75 ns limit (t15b).
+- Lighter level-2 cells (12 or 14 leaves) gave more level-2 cells and
+  heavier top cells, and came later (t16, t16b).
 
-t13 is the whole tree stage of the committed scripts:
+t13 and t17 are whole tree stages, t17 of the committed scripts:
 
-================================ ===================== =====================
-Tree stage at ss                 Run r17 (t0)          Trial t13
-================================ ===================== =====================
-core sinks, ss (clock report)    4.655 to 4.950        3.556 to 3.865
-core sinks, tt                   n/r                   1.996 to 2.247
-core sinks, ff                   n/r                   1.372 to 1.585
-skew at ss                       0.295                 0.309
-delay cells                      1,501                 604
-worst setup, ss (FLW-0942)       +1.466                +1.525
-worst hold, ss / ff              +0.298 / +0.095       +0.201 / +0.091
-gate enables, setup at ss        n/r                   +7.604 to +7.700
-gate enables, hold at ff         n/r                   +1.356 to +1.409
-================================ ===================== =====================
+================================ =============== =============== ===============
+Tree stage                       Run r17 (t0)    Trial t13       Trial t17
+================================ =============== =============== ===============
+core sinks, ss (clock report)    4.655-4.950     3.556-3.865     3.479-3.809
+core sinks, tt                   n/r             1.996-2.247     1.953-2.201
+core sinks, ff                   n/r             1.372-1.585     1.343-1.549
+skew at ss                       0.295           0.309           0.330
+delay cells                      1,501           604             705
+worst setup, ss (FLW-0942)       +1.466          +1.525          +1.473
+worst hold, ss / ff              +0.298 / +0.095 +0.201 / +0.091 +0.277 / +0.090
+gate enables, setup at ss        n/r             +7.604-7.700    +7.725-7.823
+gate enables, hold at ff         n/r             +1.356-1.409    +1.315-1.369
+================================ =============== =============== ===============
 
 Every sink and gate clock pin sees an even count of inversions (clock
-report). At the SRAM clock pins the falling edge comes 0.01 ns early to
-0.34 ns late against half a period after the rising one at ss
-(``u_outfifo/u_macro/clk0``: rise 3.601, fall 3.942 ns less 6.25), and
--0.02 to +0.12 ns at ff.
+report). At the SRAM clock pins the falling edge comes 0.00 to 0.27 ns
+late at ss against half a period after the rising one in t17
+(``u_hist2/u_macro/clk0``: rise 3.689, fall 3.963 ns less 6.25), and
+0.00 to 0.10 ns at ff.
 
-The latest sink at the tree stage, 3.865 ns, misses the 3.6 ns at which
-we would route a version, and run r17 drifted +0.08 to +0.17 ns from the
-tree stage to the routed database on these paths. No version was routed.
+The latest sink at the tree stage, 3.809 ns in t17, misses the 3.6 ns at
+which we would route a version, and run r17 drifted +0.08 to +0.17 ns from
+the tree stage to the routed database on these paths. No version was
+routed.
 The plan's Stage budget gives the correlation path stage by stage, what
 is left, and the lower bound of about 2.9 ns that the outline and the kit
 put on it.
@@ -157,8 +180,14 @@ Figure                         r17          r17r         5c12a6a
 ============================== ============ ============ ============
 func round end, typ setup      3.267        3.260        3.260
 shift round start, ss setup    7.001        7.011        n/r
-func setup at ss (sign-off)    +1.064       see below    +1.089
-worst hold (sign-off)          +0.140       see below    +0.139
-core insertion at ss           4.527-5.029  see below    4.522-5.027
-skew at ss                     0.503        see below    0.505
+func setup at ss (sign-off)    +1.064       +1.111       +1.089
+worst hold (sign-off)          +0.140       +0.148       +0.139
+core insertion at ss           4.527-5.029  4.526-5.030  4.522-5.027
+skew at ss                     0.503        0.504        0.505
+sign-off verdict               PASS         PASS         PASS
 ============================== ============ ============ ============
+
+r17r's sign-off (``signoff run`` on 8 jobs in its copy) ended SIGNOFF PASS,
+29 passed. Between builds of one commit the figures move by up to
+0.047 ns in setup slack, 0.009 ns in hold slack and 0.005 ns in insertion;
+the ECO's result, not its verdict, varies.

@@ -44,32 +44,32 @@ not been run end to end.** The trunk repeaters and hubs are single
 clkinv_16 stages, the trees are cut for fewer levels, and the side
 branches start at the root (`doc/plan.rst`, Clock trunk and Stage
 budget). Judged at the tree stage on run r17's placement (trials t0 to
-t13, `runs/r18_clock_trials.rst`), every core sink arrives at 3.556 to
-3.865 ns at ss on the placement estimate (r17: 4.655 to 4.950 ns), skew
-0.309 ns. With r17's drift from the tree stage to the routed database
-(+0.08 to +0.17 ns on its latest paths) that is about 3.97 ns, still
-above the window, so no version was routed and no `make signoff` of it
-was made. `make signoff` at main builds this structure; release 1.2
+t17, `runs/r18_clock_trials.rst`), every core sink arrives at 3.479 to
+3.809 ns at ss on the placement estimate (r17: 4.655 to 4.950 ns), skew
+0.330 ns. With r17's drift from the tree stage to the routed database
+(+0.08 to +0.17 ns on its latest paths) that is about 3.9 to 4.0 ns,
+still above the window, so no version was routed and no `make signoff`
+of it was made. `make signoff` at main builds this structure; release 1.2
 (tag `v1.2`) stays r17's layout.
 
 Two builds of one commit give the same databases through the base flow
-(runs r15, r16 and r17, `make stage-sums`). The ECO's first stage differs
-from build to build: its detailed route on the routed database does not
-repeat at 14 threads (run r17r, the ECO of r17 again). Between r17 and a
-clean build of 5c12a6a with the same scripts (not kept in `runs/`), func
-setup at ss moved by
-0.025 ns (+1.064 and +1.089 ns), worst hold by 0.001 ns (+0.140 and
-+0.139 ns at ff), the insertion range by at most 0.005 ns and skew by
-0.002 ns.
+(runs r15, r16 and r17, `make stage-sums`). The ECO's first stage
+differs from build to build: its detailed route on the routed database
+does not repeat at 14 threads. Run r17r, the ECO of r17 again from the
+same base database, ended SIGNOFF PASS like r17, and across r17, r17r
+and a clean build of 5c12a6a with the same scripts (not kept in `runs/`)
+func setup at ss lay between +1.064 and +1.111 ns, worst hold between
++0.139 and +0.148 ns, the insertion range moved by at most 0.005 ns and
+skew by 0.002 ns.
 
 What stays open:
 
 - Core clock insertion 4.527 to 5.029 ns at ss against 3.0 to 3.8 ns
   (run r17; own check clock_insertion, the only row in
   `signoff/pending`, after the attempts listed there, the rebuilt
-  structure's 3.865 ns at the tree stage among them). The outline and
-  the kit bound the latest sink at about 2.9 ns at ss, so the window is
-  open to a better tree. Even with SIGNOFF PASS the block is not signed
+  structure's 3.809 ns at the tree stage among them). The fewest stages
+  at their measured delays put the latest sink at 3.07 to 3.34 ns at ss,
+  so the window is open to a better tree. Even with SIGNOFF PASS the block is not signed
   off against its specification while this row stands.
 - About 38,000 placed cells: 106,460 placed (the plan's estimate is
   corrected to the measured count).
@@ -102,7 +102,7 @@ area), and the outline is fixed with it.
 | About 38,000 placed cells | not met: 77,637 synthesized with ABC's mapping and 106,460 placed on the final database with taps, diodes and repair cells (r15: 106,782); the plan's estimate is corrected to the measured count (design plan, Throughput) | sign-off figures, r17, b8f099e |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
 | Outline fixed at RTL freeze, die area at most 5,832,000 um2, 45 to 47% utilization | 2957.34 x 1972.00 um die (5,831,874 um2, sign-off's goals check passes), 45.5% at the floorplan (floorplan check passes) | r17, b8f099e |
-| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.527 to 5.029 ns on the routed ECO database (2.477 to 2.806 at tt, 1.648 to 1.888 at ff; r15: 4.529 to 5.249); 4.655 to 4.926 ns at the tree stage. Main's rebuilt structure: 3.556 to 3.865 ns at the tree stage, placement estimate, not routed (trial t13) | clock report with sign-off's extraction, r17, b8f099e; trial t13 on r17's placement |
+| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 4.527 to 5.029 ns on the routed ECO database (2.477 to 2.806 at tt, 1.648 to 1.888 at ff; r15: 4.529 to 5.249); 4.655 to 4.926 ns at the tree stage. Main's rebuilt structure: 3.479 to 3.809 ns at the tree stage, placement estimate, not routed (trial t17) | clock report with sign-off's extraction, r17, b8f099e; trial t17 on r17's placement |
 | Skew within 0.6 ns | met: 0.503 ns at ss (0.329 at tt, 0.240 at ff; r15: 0.719, r14: 0.640); 0.271 ns at the tree stage | same |
 | At least 60% of core flops behind the regional gates | 88.0% (13,407 of 15,240 core_clk registers) | same |
 | Every regional gate enable meets setup at ss with OCV, with no exception | met: +6.500 ns (cluster), +6.550 ns (correlation), +6.603 ns (fit), each a core_clk path (own check gate_enable) | same |
@@ -162,9 +162,10 @@ does not pass stand in `signoff/pending`.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 CI runs its function checks and its flow side by side. Its last rehearsal
-on a clean clone with an empty HOME, at commit 9517430, passed in 943 s
-(16 minutes) on an otherwise idle machine, against a 20-minute aim.
-Earlier rehearsals: 951 s at commit ca31390, 1,116 s at commit 9e611dc, 965 s at commit 988aa9c,
+on a clean clone with an empty HOME, at commit 07651ef, passed in 1,165 s
+(19 minutes) beside a sign-off run and two tree-stage trials, against a
+20-minute aim. Earlier rehearsals: 943 s at commit 9517430 on an
+otherwise idle machine, 951 s at commit ca31390, 1,116 s at commit 9e611dc, 965 s at commit 988aa9c,
 1,028 s at ee27bfa, 948 s on an otherwise idle machine at bc1877c. Build output goes to
 `build/`, which may be a link to a cache folder.
 
