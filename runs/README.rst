@@ -52,7 +52,7 @@ threads: t0 with the scripts of 5c12a6a, t1 to t12 and t14 to t16b
 designed versions of the clock scripts that were not committed (each
 stopped after the branch balance), t13 the whole stage with the scripts
 of 07651ef (whose comments were edited after it ran), and t17 the whole
-stage with the scripts of the commit that records it. r17r is r17's ECO run again in a copy
+stage with the scripts of 4eb70af. r17r is r17's ECO run again in a copy
 of r17's clone at 14 threads, then sign-off.
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
@@ -140,6 +140,6 @@ t15   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a 
 t15b  n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
 t16   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
 t16b  n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
-t17   (rec.) 6     clock tree         +1.47    0        +0.09    not run   n/a   5.728            ``r18_clock_trials.rst``
+t17   4eb70af 6     clock tree         +1.47    0        +0.09    not run   n/a   5.728            ``r18_clock_trials.rst``
 r17r  b8f099e 6     GDS (ECO)          +1.11    0        +0.15    n/r       0     5.728            ``r18_clock_trials.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================
