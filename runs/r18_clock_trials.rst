@@ -60,7 +60,7 @@ t15b  t15 without the centre repeater and hubs where a trunk     3.516-3.835 3.8
       has three stages: its second cell drives the top cells
 t16   t15 with 12 leaves within 500 um to a level-2 cell         3.416-3.848 3.848    3.548-3.870  1,001
 t16b  t15 with 14 leaves within 600 um to a level-2 cell         3.318-3.914 3.914    3.614-3.925  1,434
-t17   t15's scripts (commit 4eb70af), whole stage                 3.472-3.789 3.789    3.488-3.809  705
+t17   t15's scripts (4eb70af), whole stage                       3.472-3.789 3.789    3.488-3.809  705
 ===== ========================================================== =========== ======== ============ =======
 
 t0 reproduces run r17's tree-stage database exactly (``4_cts.odb`` MD5
