@@ -11,7 +11,10 @@ and worked single-path cases in OpenSTA with the kit's Liberty at ss, tt and
 ff, and rows 27 to 35 from a fourth, of the rebuilt clock structure and its
 budget, which read the requirements and the updated plan (and the SRAMs'
 LEF and Liberty for their clock pins) and worked single-path cases the same
-way. Rows 15 to 26 are findings against a budget that was not yet built, so
+way. Rows 36 to 42 come from a fifth, of the budget for moving the macro
+rows against the bus column, which read the requirements, the updated plan
+and the SRAMs' LEF and Liberty and worked cases on run r17's placement
+database with a copy of the tree stage's cutting rules. Rows 15 to 26 are findings against a budget that was not yet built, so
 their fix and status say what is planned and what has run. The status column says what the named test
 or run showed on the design at W = 6, with the bench and mutation runs of
 ``signoff run --only lock,design,bench,mutants``.
@@ -423,3 +426,75 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        6,482 sinks would lie about 2.3 mm from the root.
      - none
      - plan corrected
+   * - 36
+     - The stage rule reads the distance to the middle of the sinks
+       (2,194 um on r17), not to the top cells (2,070 um), so the
+       correlation registers must move 195 um east to lose a trunk stage;
+       and with one stage less the clkinv_8 cut (10 leaves within 500 um)
+       gives 359 leaves, 41, 11 and 3 cells, four levels, which brings the
+       clkbuf_16 leaves and the seven cells after the gate back.
+     - blocks the budget
+     - Budget corrected in the plan. The move was tried (trial fp1) and not
+       adopted.
+     - trial fp1 (``FLW-0939``, ``FLW-0937``, ``FLW-0944``)
+     - trial fp1: the correlation registers moved 44 um east on average
+       (mean x 862 to 906 um), the trunk kept three stages, latest sink
+       3.957 ns against 3.789 in t17
+   * - 37
+     - The budget adds +0.10 ns of routed drift, the cluster branch's;
+       the correlation branch drifted +0.167 ns in run r17, so the moved
+       rows would have to reach 3.63 ns at the tree stage.
+     - blocks the budget
+     - The routing criterion is read with the correlation path's own drift,
+       measured on run r19.
+     - run r19's stage table (tree stage against routed)
+     - trial fp1 at 3.962 ns, not routed
+   * - 38
+     - About 30,000 um2 loses its rows beside the row ends (lane 4 beside
+       ``u_derand``, the readout's 128 skid registers beside
+       ``u_outfifo``), and nothing keeps them out of the unblocked 60 um
+       east channel and the ends of the bus column, where the bus stages
+       sit.
+     - risk
+     - None; the move was not adopted.
+     - fp1's placement by unit; a global route of fp1
+     - trial fp1 placed the readout at mean x 2,688 um (r17: 2,468), y
+       258 um; fp1 was not routed, so congestion there was not read
+   * - 39
+     - With the fit loader where r17 placed it, 29 of ``u_derand``'s 40
+       port-1 nets would use the gap to ``u_hist2`` (16 now), about 43 nets
+       at its north mouth, beside run r04's only overflow; the east channel
+       has five met4 straps and about 50 free met4 tracks.
+     - risk
+     - None; the move was not adopted.
+     - a global route of fp1
+     - not run
+   * - 40
+     - The ``u_derand`` port-1 reads run straight across the macro on the
+       placement estimate (1,416 um median), against 1,866 um around it, so
+       the tree stage's slack understates them in both floorplans.
+     - risk
+     - Judge these reads on sign-off's extraction only.
+     - sign-off's slack check on the routed database
+     - run r19: see its run record (the read of ``u_derand`` into
+       ``u_fit_loader``)
+   * - 41
+     - ``u_rocopy`` dout1 reaches ``u_formatter/fifo_wdata`` through the
+       raw/word select, which synthesis maps to nor2 and a21oi cells in the
+       south edge channel, so the plan's "straight into a register" does
+       not hold for this read.
+     - note
+     - The plan says every dout reaches a register through at most its
+       select.
+     - sign-off's slack check (r17's and r19's worst setup path)
+     - plan corrected
+   * - 42
+     - ``scripts/check_floorplan.py`` holds each row to start 40 um inside
+       the west core edge, so it rejects the moved rows.
+     - note
+     - On the trial's branch the check holds each row to end 60 um west of
+       the bus column, with the rows east-aligned; it fails on r17's
+       placement database. Main keeps the rows and the check as they were.
+     - ``make floorplan-check``
+     - the trial's copy only (not committed; the change is in the run
+       record of trials fp1 and u1 to u4)

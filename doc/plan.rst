@@ -85,9 +85,9 @@ Instance          Macro                              Port 0 (read/write)        
 ================= ================================== ============================== ==============================
 
 The macros latch address and controls on the rising edge and give read data
-after the falling edge, so a read has half a cycle. Every ``dout`` goes
-straight into a register, and every address, data and control pin is driven
-from a register. Only typical Liberty exists for the macros, so every timing
+after the falling edge, so a read has half a cycle. Every ``dout`` reaches a
+register through at most its select, and every address, data and control
+pin is driven from a register. Only typical Liberty exists for the macros, so every timing
 figure on their paths is an estimate.
 
 Link words and the ring
@@ -738,6 +738,110 @@ figure of 2.9 ns, with three stages of 0.7 pF at 0.68 ns each, did not
 hold: timed with each stage's own input edge those take 0.84 to 0.87 ns
 (design review row 31).
 
+**Macro rows against the bus column (budget).** Each macro row spans
+2,302.44 um from 40 um inside the west core edge and ends at x =
+2,352.58 um, 344.6 um short of the bus column (x = 2,697.22 um). Placed
+so that each row ends one 60 um channel west of the column, every macro
+moves 284.28 um east (the rows start at x = 334.42 um), the order, the
+orientations, the 60 um gaps, the outline, the pins and the utilization
+stay, and the free strip (324.3 um wide) lies at the west edge beside the
+link pins. What the budget expects, from run r17's placement (register
+positions of ``3_place.odb``) and trial t17's tree stage, before any
+trial:
+
+- Correlation trunk. The unit's 4,171 registers lie at x = 357 to
+  1,629 um (5th to 95th percentile, mean 862) under the history SRAMs,
+  whose port-1 reads they take. Moved with the SRAMs, the trunk from the
+  root to the centre of its sinks comes to about 1,786 um from 2,070
+  (``FLW-0939``, Manhattan), two stages by the one-stage-for-each-started
+  1,000 um rule where it took three. One clkinv_16 repeater goes (0.29 to
+  0.39 ns). The top cells' input then sees three inversions, not four, so
+  with three tree levels the leaves invert: clkinv_8 at about 0.26 ns in
+  place of clkbuf_16 at 0.44 ns. The tree cut already allows that: for
+  clkinv_8 leaves it takes 10 leaves within 500 um to a level-2 cell
+  (209 leaves, 21 level-2 cells, 6 top cells, still three levels), and a
+  level-2 cell then carries about 0.22 pF of leaf pins and 0.08 pF of
+  wire, 0.40 to 0.45 ns as in trial t17. Two trunk wires of about 900 um
+  carry 0.25 to 0.30 pF each, 0.30 to 0.34 ns a stage. The correlation
+  branch's latest sink comes to about 3.25 to 3.40 ns at ss on the
+  placement estimate, from 3.789.
+- West tap (639 registers: the ring writer and the core sides of the
+  receive buffers, 2,655 um from the root). The receive buffers stay at
+  the link pins; the ring writer (592 registers at x = 120 to 342 um on
+  r17) writes port 0 of the history SRAMs and may follow them east, but
+  not by 655 um, so the tap keeps three stages and its 3.51 ns, and it
+  becomes the latest branch.
+- Fit gate (0.8 mm, one stage, 3.32 ns), cluster gate and middle tap (1.2
+  mm, two stages, 2.92 to 2.95 ns): their sinks lie east of the history
+  SRAMs and move little; they are padded to the latest branch.
+- Side branches (SRAM clock pins and far registers, 3.1 to 3.4 ns): every
+  SRAM clock pin comes 284 um nearer the root, so their long wires are
+  shorter and they are padded, not limiting.
+- Block. The latest sink at the tree stage is then the west tap's, about
+  3.5 ns, and with the routed drift budgeted above (+0.10 ns) about 3.6 ns
+  at ss: inside the 3.0 to 3.8 ns window, which the current rows miss by
+  0.1 to 0.2 ns. The skew follows the padding (0.33 ns in trial t17).
+- Half-cycle SRAM reads, the block's worst setup paths (r17: +1.064 ns at
+  ss, ``u_rocopy`` into ``u_formatter``; typical SRAM views, an estimate).
+  Each read register follows its SRAM; the formatter (x = 1,708 to
+  2,168 um on r17) lies east of ``u_rocopy`` (1,130 to 1,813 um), which
+  moves towards it. No read is expected to lose more than placement
+  noise.
+- Receive buffers to the ring writer. These are rx_clk to core_clk
+  crossings under a 12.5 ns maximum delay, and the ring writer's path to
+  port 0 of ``u_hist0`` and ``u_hist3`` grows by up to 284 um (about
+  0.15 to 0.25 ns of buffered wire at ss); they have several ns to
+  spare.
+- Derandomizer to the fit lanes. ``u_derand`` moves from x = 1,669 to
+  2,353 um to 1,954 to 2,637 um, nearer the lanes (x = 1,072 to 2,910 um)
+  on average; the loader (x = 1,866 to 2,264 um) follows it.
+- East logic by the bus column. On r17 the readout (x = 2,044 to
+  2,835 um, y about 290 um) and parts of lanes 0, 2 and 3 and the
+  configuration registers use the 345 um east of the rows; that strip
+  becomes the 60 um channel, and they move into the logic band between
+  the rows, whose east end carries the lanes, clusterer, formatter,
+  configuration and readout. The band is 1,037 um tall at ``u_derand``
+  and ``u_rocopy`` and holds standard cells at about 28% of its free area
+  on average (1.119 mm2 in 4.02 mm2), so a local density of 50 to 60% at
+  the east end is expected, not overflow. The trial's congestion map is
+  the test.
+- Port-1 routing. ``u_derand`` (fit loader) and ``u_outfifo`` (readout,
+  ro_clk) bring about 45 port-1 signals each to their edge channel; those
+  now reach the band down the east channel or the gap to their west
+  neighbour, 60 um each, with about 130 met2 and 65 met4 tracks, as the
+  gaps between history SRAMs do for five SRAMs today. ``u_hist0`` and
+  ``u_hist3`` gain the 324 um west strip. In run r04 the only global-route
+  overflow was on the top edge of ``u_derand`` where its port-1 pins meet
+  the edge channel; that edge stays 40 um from the core edge.
+- Row ends. The east channel abuts the bus column, where 192 bus bits run
+  north to south on met2 and met4 and the two bus stages sit under their
+  pins; the channel is not covered by a soft blockage (those cover only
+  the gaps between macros), so the placer may put logic in it.
+
+The budget said the move would gain about 0.3 to 0.5 ns on the
+correlation branch and leave the west tap as the limit at about 3.5 ns,
+so the trial was run (trial fp1, in the run record of trials fp1 and u1 to u4). A review of the
+budget (design review rows 36 to 42) found before the trial that the
+stage rule reads the distance to the middle of the sinks (2,194 um on
+r17, not 2,070), so the registers must move 195 um east to lose a stage,
+that the clkinv_8 cut would then give the correlation tree four levels
+and clkbuf_16 leaves again, and that the correlation path drifts by
++0.167 ns once routed, so the moved rows would have to reach 3.63 ns at
+the tree stage.
+
+**Trial fp1 (moved rows).** The flow from the floorplan to the tree
+stage on r17's synthesis, with main's clock scripts, on 8 threads. The
+placer did not move the correlation unit with its SRAMs: its registers'
+mean x went from 862 to 906 um, and the clusterer and lane 1 moved 270 to
+330 um west into the space the rows left. The correlation trunk kept
+three stages (1,906 um to its top cells), and the sinks came to 3.620 to
+3.962 ns at ss (clock report, skew 0.342 ns), later than trial t17's
+3.479 to 3.809 ns on the current rows. The latest sink was a padded side
+branch (``u_hist2/u_macro/clk0``), the correlation branch's own latest
+3.957 ns. Setup +1.646 ns at ss and hold +0.100 ns at ff at the tree
+stage. Far above the 3.63 ns criterion, so the moved rows were not routed
+and the rows stay where they are.
+
 **Regional gate enables.** The enable registers stand beside the gates at
 the root and launch at leaf latency, and the gates' clock pins see the edge
 at 0.47 ns at ss. Setup slack at the gates' enable pins is 7.73 to 7.82 ns
@@ -772,7 +876,9 @@ at ss with the 5% OCV derate and no exception, and hold slack 1.32 to
 - The macro rows stay as they are. The correlation unit already lies
   under the five history SRAMs and next to ``u_derand`` and ``u_rocopy``,
   and the data flow runs west to east from the link pins, so a new order
-  of the rows would not bring the unit nearer to the east edge.
+  of the rows would not bring the unit nearer to the east edge. Moving
+  both rows 284 um east against the bus column did not move the unit
+  either (trial fp1, above).
 
 - The gate drives one cell, its trunk inverter. The sdlclkp_4 output is
   weak (0.33 pF maximum, 0.42 ns at ss into one clkbuf_16 and 1.2 ns into

@@ -39,7 +39,11 @@ the scan trunk's third repeater on that build's placement (3 threads, 8
 for the shift-mode balance), and r15e the global-route stage of commit
 a82d232 on r15t's database (6 threads). r15 is the clean run of 01b11b3, routing and
 ECO on 14 threads; r15b r15's ECO run again from its first stage at
-ca31390 in a copy of r15's clone, on 14 threads, then sign-off. r16a
+ca31390 in a copy of r15's clone, on 14 threads, then sign-off. The name
+r15b thus stands for two runs, the antenna-repair trial on cfba6fd (in
+``r15_trials.rst``) and r15's ECO again at ca31390 (in ``r15_clean.rst``
+and later records); each record uses it for its own, and the table lists
+both. r16a
 to r16c are readings of r15b's databases (one or two threads): r16a the
 clock report by branch at the tree stage, base route and ECO and a trace
 of the latest and earliest clock paths, r16b the ECO's first two steps
@@ -53,10 +57,14 @@ designed versions of the clock scripts that were not committed (each
 stopped after the branch balance), t13 the whole stage with the scripts
 of 07651ef (whose comments were edited after it ran), and t17 the whole
 stage with the scripts of 4eb70af. r17r is r17's ECO run again in a copy
-of r17's clone at 14 threads, then sign-off.
+of r17's clone at 14 threads, then sign-off. fp1 is the flow from the
+floorplan to the tree stage with the macro rows moved against the bus
+column, on r17's synthesis and 8 threads, and u1 to u4 tree stages with
+other last trunk stages on copies of r17's placement, on 8 threads
+(stopped after the branch balance); none was committed.
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
-reached, and for r08c, r09, g, h, t0 and t13 its estimates with the built tree
+reached, and for r08c, r09, g, h, t0, t13, t17 and fp1 its estimates with the built tree
 (setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b and r17 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
@@ -142,4 +150,9 @@ t16   n/c     6     clock tree         n/r      n/r      n/r      not run   n/a 
 t16b  n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r18_clock_trials.rst``
 t17   4eb70af 6     clock tree         +1.47    0        +0.09    not run   n/a   5.728            ``r18_clock_trials.rst``
 r17r  b8f099e 6     GDS (ECO)          +1.11    0        +0.15    n/r       0     5.728            ``r18_clock_trials.rst``
+fp1   n/c     6     clock tree         +1.65    0        +0.10    not run   n/a   5.728            ``r19_trials.rst``
+u1    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r19_trials.rst``
+u2    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r19_trials.rst``
+u3    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r19_trials.rst``
+u4    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r19_trials.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

@@ -128,8 +128,9 @@ which we would route a version, and run r17 drifted +0.08 to +0.17 ns from
 the tree stage to the routed database on these paths. No version was
 routed.
 The plan's Stage budget gives the correlation path stage by stage, what
-is left, and the lower bound of about 2.9 ns that the outline and the kit
-put on it.
+is left, and the lower bound that the outline and the kit put on it
+(about 2.9 ns when these trials ran, 3.07 to 3.34 ns since design review
+row 31).
 
 Not done: the pins and the macro rows stay as they are (design plan,
 Choices weighed); no trial placed the design again; the trials ran on
