@@ -593,8 +593,12 @@ report checks.
   from the first top cell as before, the correlation tree's side branches
   were the latest sinks of the block (4.96 ns in r17's tree stage).
 
-The trunk, side-branch and long-wire nets take the ``clock_trunk`` rule
-(met3 and met4 at double width and spacing).
+The trunk nets take the ``clock_trunk`` rule (met3 and met4 at double
+width and spacing). The side-branch and long-wire nets took it too until
+run r19, whose global route took the rule off seven of them by the south
+macro row's edge over an hour (``GRT-0273``) and whose antenna repair
+then stopped with ``GRT-0183``; without the rule on the side nets the same
+tree-stage database routed globally with no overflow in 29 s.
 
 The latest branch takes no padding. Delay cells in front of each other
 trunk inverter and side branch bring its latest sink to 0.05 to 0.15 ns

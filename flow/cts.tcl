@@ -640,6 +640,10 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK ROUTING RULE
+# Only the trunk and scan-trunk nets take the rule. With the side-branch
+# nets ruled as well (95 nets), the global router of run r19 took an hour
+# taking the rule off seven of them by the south macro row's edge
+# (GRT-0273), and its antenna repair then stopped with GRT-0183.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -650,7 +654,7 @@ foreach name {met3 met4} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk_|scan_|side_\w+_\d+(_r\d+)?$)} [$inst getName]]} {
+  if {[regexp {^clk_(trunk|scan)_} [$inst getName]]} {
     foreach pin [$inst getITerms] {
       if {[$pin isOutputSignal]} {
         assign_ndr -ndr clock_trunk -net [[$pin getNet] getName]

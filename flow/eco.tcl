@@ -11,8 +11,8 @@
 #      ran on the thin layers (run r05: the correlation gate's trunk net,
 #      953 um of 3.0 mm on met1 and met2). Every clock net longer than
 #      CLOCK_REROUTE_SPAN is routed again with clock layers met3 to met4.
-#      Nets with a non-default rule (the trunk, hub, side and tree-root
-#      nets that flow/pre_route.tcl lists) are left on their base route:
+#      Nets with a non-default rule (the trunk, hub, scan-trunk and
+#      tree-root nets that flow/pre_route.tcl lists) are left on their base route:
 #      the base flow lays them on met3 and met4 and keeps them out of the
 #      antenna repair at global route, and routing them again here only
 #      lengthened them (run r15: clk_trunk_west_net went from 1,030 to
