@@ -14,7 +14,8 @@ LEF and Liberty for their clock pins) and worked single-path cases the same
 way. Rows 36 to 42 come from a fifth, of the budget for moving the macro
 rows against the bus column, which read the requirements, the updated plan
 and the SRAMs' LEF and Liberty and worked cases on run r17's placement
-database with a copy of the tree stage's cutting rules. Rows 15 to 26 are findings against a budget that was not yet built, so
+database with a copy of the tree stage's cutting rules; row 43 is a
+fault that run r19 found. Rows 15 to 26 are findings against a budget that was not yet built, so
 their fix and status say what is planned and what has run. The status column says what the named test
 or run showed on the design at W = 6, with the bench and mutation runs of
 ``signoff run --only lock,design,bench,mutants``.
@@ -356,7 +357,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        reading on the tree-stage database)
      - trial t13 at the tree stage: worst side-branch register clock pin
        0.034 ns at tt (r17: 0.043 ns; r17 routed passed the clocks check
-       at 0.101 ns); not changed
+       at 0.101 ns); not changed. Run r20 routed, with sign-off's tt
+       extraction: 0.042 ns (``u_correlation/done_count[2]``), and
+       sign-off's clocks check passed at 0.109 ns
    * - 29
      - Where the leaf count makes a clkinv_8 leaf cost exactly one more
        level, both leaf types give the same parity, and with an odd count
@@ -396,7 +399,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        in the edge channel's rows.
      - the clock report's SRAM slew at tt; sign-off's clocks check
      - trial t13: worst SRAM clock pin 0.065 ns at tt at the tree stage
-       (``u_hist1/u_macro/clk1``); r17 routed passed
+       (``u_hist1/u_macro/clk1``); r17 routed passed. Run r20 routed,
+       with sign-off's tt extraction: 0.061 ns at the same pin
    * - 33
      - With the last repeater at the trunk's centre, a trunk of 1 to 2 mm
        puts its whole length on the trunk cell (up to 0.51 pF, and 0.89 pF
@@ -446,9 +450,10 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        rows would have to reach 3.63 ns at the tree stage.
      - blocks the budget
      - The routing criterion is read with the correlation path's own drift,
-       measured on run r19.
-     - run r19's stage table (tree stage against routed)
-     - trial fp1 at 3.962 ns, not routed
+       measured on run r20.
+     - run r20's stage table (tree stage against routed)
+     - trial fp1 at 3.962 ns, not routed; run r20: the correlation path
+       drifted +0.127 ns
    * - 38
      - About 30,000 um2 loses its rows beside the row ends (lane 4 beside
        ``u_derand``, the readout's 128 skid registers beside
@@ -476,8 +481,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - risk
      - Judge these reads on sign-off's extraction only.
      - sign-off's slack check on the routed database
-     - run r19: see its run record (the read of ``u_derand`` into
-       ``u_fit_loader``)
+     - run r20: the ``u_derand`` read +1.473 ns at the tree stage and
+       +1.489 routed, the ``u_rocopy`` read +1.733 and +1.363 (r17: from
+       +1.466 to +1.253 and from +1.687 to +1.064)
    * - 41
      - ``u_rocopy`` dout1 reaches ``u_formatter/fifo_wdata`` through the
        raw/word select, which synthesis maps to nor2 and a21oi cells in the
@@ -486,7 +492,7 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - note
      - The plan says every dout reaches a register through at most its
        select.
-     - sign-off's slack check (r17's and r19's worst setup path)
+     - sign-off's slack check (the worst setup path of r17 and r20)
      - plan corrected
    * - 42
      - ``scripts/check_floorplan.py`` holds each row to start 40 um inside
@@ -498,3 +504,19 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - ``make floorplan-check``
      - the trial's copy only (not committed; the change is in the run
        record of trials fp1 and u1 to u4)
+   * - 43
+     - Found by run r19, not by a review. The rebuilt structure gave the
+       ``clock_trunk`` rule to 53 side-branch nets as well (95 ruled nets,
+       54 in r17). Their long wires run from the root along the band's
+       south edge, where the gcells by the south macro row's port-0 pins
+       have no free vertical track for a rule of double width and
+       spacing; the global router took the rule off seven nets one at a
+       time over 60 minutes (``GRT-0273``, r17: 107 s), and the antenna
+       repair after detailed routing then stopped with ``GRT-0183``.
+     - breaks the flow
+     - The rule stays on the trunk and scan-trunk nets only (commit
+       6d587ad).
+     - a global route of r19's tree-stage database without the rule on the
+       side nets; run r20
+     - no overflow after 15 iterations in 29 s; run r20: no overflow in
+       110 s with no rule taken off, SIGNOFF PASS

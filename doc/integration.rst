@@ -15,12 +15,13 @@ floorplan and the clock trunk are in the design plan, and the ports and
 registers in the interface notes (*Onyx-CLU interface*).
 
 The block is not signed off against its specification: the core clock's
-insertion misses its window (`Open items`_). Release 1.2 is the layout of
-run r17, the clean run (one ``make signoff`` from a fresh clone of commit
-b8f099e), whose sign-off ended SIGNOFF PASS with 28 checks passed. Figures
-that rest on the typical-only SRAM models are marked as estimates. Release
-1.1 was the layout of run r14, whose sign-off failed on one clock slew pin;
-the port positions, outline and pins are the same in both.
+insertion misses its window (`Open items`_). Release 1.3 is the layout of
+run r20, the clean run (one ``make signoff`` from a fresh clone of commit
+6d587ad), whose sign-off ended SIGNOFF PASS with 28 checks passed. Figures
+that rest on the typical-only SRAM models are marked as estimates.
+Releases 1.2 (run r17, SIGNOFF PASS) and 1.1 (run r14, failed on one clock
+slew pin) had another core clock tree; the port positions, outline, pins
+and macro positions are the same in all three.
 
 Placement in the chip
 ---------------------
@@ -40,7 +41,7 @@ Pins
 ----
 
 ``flow/floorplan.py`` places the pins from the port names on the fixed
-outline. The positions below are those of the layout of runs r05 to r17, in
+outline. The positions below are those of the layout of runs r05 to r20, in
 um from the south-west die corner. The pin pitch on the west and east edges
 follows the met3 tracks, and the bus pins follow the tracks of their layer.
 
@@ -138,7 +139,7 @@ at every sink (flip-flop and SRAM clock pins) after the ``core_clk`` pin, from
 ``scripts/clock_report.py`` with sign-off's extraction at each corner. It
 reads the typical SRAM model at all three corners for the SRAM clock pins.
 
-.. list-table:: Core clock at its sinks, run r17
+.. list-table:: Core clock at its sinks, run r20
    :header-rows: 1
    :widths: 20 25 15 40
 
@@ -147,16 +148,16 @@ reads the typical SRAM model at all three corners for the SRAM clock pins.
      - Skew (ns)
      - Target
    * - ss_100C_1v60
-     - 4.527 to 5.029
-     - 0.503
+     - 3.366 to 3.911
+     - 0.545
      - 3.0 to 3.8 ns (not met), skew 0.6 ns (met)
    * - tt_025C_1v80
-     - 2.477 to 2.806
-     - 0.329
+     - 1.850 to 2.216
+     - 0.367
      -
    * - ff_n40C_1v95
-     - 1.648 to 1.888
-     - 0.240
+     - 1.218 to 1.473
+     - 0.255
      -
 
 The Liberty views of run r17 give the insertion of each clock at ss (views
@@ -185,7 +186,7 @@ Trigger-primitive bus
 ``tp_out`` at a core edge equals ``tp_in`` as sampled two core edges
 earlier. Stage 1 sits under the north pins and stage 2 above the south pins,
 both on ungated branches of the core clock, with no reset. The output is
-undefined until two edges after ``tp_in`` is driven. Run r17's layout passes
+undefined until two edges after ``tp_in`` is driven. Run r20's layout passes
 the project's bus check (each bit passes exactly two ungated ``core_clk``
 flops).
 
@@ -308,16 +309,16 @@ strap ends with 5 mW for each SRAM macro. This is the specification's limit
 and stands in the locked limits of the block. The chip's drop up to the
 strap ends adds to it, so the chip's budget must leave this 3% to the block.
 
-.. list-table:: Static drop and power, run r17
+.. list-table:: Static drop and power, run r20
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - Worst static drop, each rail
-     - 0.317% (5.707 mV), against 3%
+     - 0.316% (5.693 mV), against 3%
    * - Power on the bench workload
-     - 140.3 mW, an estimate (the SRAMs count only what their Liberty
+     - 139.5 mW, an estimate (the SRAMs count only what their Liberty
        states, and the activity comes from a run without cell delays)
 
 Resets
@@ -484,11 +485,11 @@ all corners with twice the cell derate, and are estimates as well.
 Open items
 ----------
 
-These items of run r17's own checks are open (``signoff/pending`` and
+These items of run r20's own checks are open (``signoff/pending`` and
 the run's record). Its sign-off ended SIGNOFF PASS with 28 checks passed;
 the insertion window is the project's own check, not one of sign-off's.
 
-.. list-table:: Open items, run r17
+.. list-table:: Open items, run r20
    :header-rows: 1
    :widths: 22 40 16 22
 
@@ -497,22 +498,22 @@ the insertion window is the project's own check, not one of sign-off's.
      - Target
      - Bearing on the chip
    * - Core clock insertion
-     - 4.527 to 5.029 ns at ss (2.477 to 2.806 at tt, 1.648 to 1.888 at
-       ff). The latest sink is ``u_clusterer/amplitude[538]``, behind the
-       cluster gate.
+     - 3.366 to 3.911 ns at ss (1.850 to 2.216 at tt, 1.218 to 1.473 at
+       ff). The latest sinks are the port-0 clock pins of ``u_hist1`` and
+       ``u_hist0`` and the correlation branch.
      - 3.0 to 3.8 ns at ss
      - The chip's tree must match the measured figure (`Clocks`_).
    * - Cell count
-     - 106,460 placed cells with taps and diodes (77,637 synthesized)
+     - 105,267 placed cells with taps and diodes (77,637 synthesized)
      - about 38,000
      - None. The die is fixed.
 
-Run r14's open skew (0.640 ns) and slew pin are closed in r17: skew
-0.503 ns at ss against 0.6 ns, no pin over any slew or capacitance limit.
+Skew stays within its limit in r20 (0.545 ns at ss against 0.6 ns, r17:
+0.503 ns), and no pin is over any slew or capacitance limit.
 
 The other figures of the same sign-off, for reference:
 
-.. list-table:: Sign-off, run r17
+.. list-table:: Sign-off, run r20
    :header-rows: 1
    :widths: 30 23 23 24
 
@@ -521,28 +522,27 @@ The other figures of the same sign-off, for reference:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - func setup
-     - +1.064
-     - +3.188
-     - +4.071
+     - +1.363
+     - +3.282
+     - +4.120
    * - func hold
-     - +0.446
-     - +0.231
-     - +0.148
+     - +0.547
+     - +0.255
+     - +0.149
    * - shift setup
-     - +6.998
-     - +9.643
-     - +10.714
+     - +6.803
+     - +9.559
+     - +10.649
    * - shift hold
-     - +0.446
-     - +0.231
-     - +0.140
+     - +0.547
+     - +0.255
+     - +0.149
 
 In the same run routing has no open or short, DRC (run without the density
 check) and LVS are clean, and the antenna, clocks and port-buffer checks
 pass. Slacks on paths through an SRAM are estimates; the worst func setup
-path at ss and tt starts at ``u_rocopy``'s read port, and at ff at
-``u_derand``'s.
-Grid passes and the static drop is 0.317%.
+path at every corner starts at ``u_rocopy``'s read port.
+Grid passes and the static drop is 0.316%.
 
 The scan capture test (*Onyx-CLU verification*, Scan capture) passed on
 run r17's final database: one capture per domain, every captured bit equal

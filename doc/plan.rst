@@ -715,6 +715,20 @@ clock report reads 3.479 to 3.809 ns, skew 0.330 ns; 705 delay cells),
 to about 3.91 to 3.98 ns, still above the window. The trials, one designed
 change each, are in the run record of trials t0 to t17.
 
+**Routed (run r20).** Run r20 routed this structure, with the routing
+rule on the trunk nets only, and signed it off. With sign-off's
+extraction every core sink arrives at 3.366 to 3.911 ns at ss, skew
+0.545 ns. On the latest path of each trunk branch the drift from the tree
+stage was -0.055 to +0.067 ns for trunk cells and repeaters, up to
++0.053 ns for hubs, -0.030 to +0.022 ns for top cells and up to +0.072 ns
+for level-2 cells, and +0.004 to +0.151 ns at the sinks of the five
+longest trunks (correlation +0.127 ns, against the +0.10 ns budgeted).
+The latest sinks are the correlation branch (3.906 ns) and the port-0
+clock pins of ``u_hist1`` and ``u_hist0`` (3.911 and 3.875 ns), each
+alone on a side branch whose long wires have no routing rule; those two
+came 0.28 to 0.39 ns later than at the tree stage. The window's top is
+missed by 0.111 ns.
+
 **What is left.** The correlation path has seven cells after its gate.
 Two of them only cross the 2.1 mm from the root to the correlation unit
 (0.29 to 0.31 ns each), and the other five each carry 0.30 to 0.36 pF, of

@@ -61,11 +61,26 @@ of r17's clone at 14 threads, then sign-off. fp1 is the flow from the
 floorplan to the tree stage with the macro rows moved against the bus
 column, on r17's synthesis and 8 threads, and u1 to u4 tree stages with
 other last trunk stages on copies of r17's placement, on 8 threads
-(stopped after the branch balance); none was committed.
+(stopped after the branch balance); none was committed. r19 is the clean
+run of 3e7723a, stopped in routing, and r20 the clean run of 6d587ad
+(release 1.3), routing and ECO on 14 threads each.
+
+Releases, each built by ``make signoff JOBS=14`` in a fresh clone checked
+out at its commit:
+
+======= ======= ===== ==================================================
+Release Commit  Run   Verdict and open items
+======= ======= ===== ==================================================
+1.0     0dad924 r11   not signed off
+1.1     9e611dc r14   SIGNOFF FAIL on one clock slew pin
+1.2     5c12a6a r17   SIGNOFF PASS; clock insertion 4.527-5.029 ns open
+1.3     6d587ad r20   SIGNOFF PASS; clock insertion 3.366-3.911 ns open
+======= ======= ===== ==================================================
+
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g, h, t0, t13, t17 and fp1 its estimates with the built tree
-(setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b and r17 they are sign-off's, in func mode on its own
+(setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b, r17 and r20 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
@@ -155,4 +170,6 @@ u1    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a 
 u2    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r19_trials.rst``
 u3    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r19_trials.rst``
 u4    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r19_trials.rst``
+r19   3e7723a 6     detailed route     n/r      n/r      n/r      0         0     5.728            ``r20_clean.rst``
+r20   6d587ad 6     GDS (ECO)          +1.36    0        +0.15    0 / n/r   0     5.728            ``r20_clean.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

@@ -197,7 +197,8 @@ were added and the record row removed after the run; the run was not made
 again with them. Power on the workload: 138.9 mW, an estimate (the SRAMs
 count only what their Liberty states; activity from a run without cell
 delays). Static IR drop: 0.32% on each rail, fed at the 142 VDD and 144 VSS
-met5 strap ends.
+met5 strap ends. Sign-off's clocks check::
+
    FAIL  clocks       14 of 16 items passed
          fail slew/func/tt_025C_1v80: 434.43 ps (at most 150), u_correlation/done_count[0]$_SDFFE_PP0P_/CLK; 24 of 16804 pins over
          fail slew/shift/tt_025C_1v80: the same

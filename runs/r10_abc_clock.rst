@@ -1,5 +1,5 @@
 Run r10: ABC's netlist and the new clock scripts, routed
-=======================================================
+========================================================
 
 Run r10 was meant as the clean run: ``make signoff JOBS=14`` in a fresh
 clone of commit 82a2753, with an empty build folder and an empty HOME. It
@@ -216,8 +216,8 @@ middle tap              652  4.239 to 4.445 2.337 to 2.457 1.564 to 1.642
 east tap                158  4.286 to 4.487 2.338 to 2.450 1.557 to 1.632
 bus north               192  4.488 to 4.565 2.491 to 2.532 1.671 to 1.701
 bus south               192  4.386 to 4.553 2.426 to 2.518 1.622 to 1.686
-side branches (18)   1 to 3  4.344 to 4.852 2.370 to 2.706 1.576 to 1.818
-all                  15,255  4.239 to 4.985 2.337 to 2.792 1.557 to 1.880
+side branches (18)    1 to 3 4.344 to 4.852 2.370 to 2.706 1.576 to 1.818
+all                   15,255 4.239 to 4.985 2.337 to 2.792 1.557 to 1.880
 ===================== ====== ============== ============== ==============
 
 At the tree stage (placement estimate; trial t1 of the same tree scripts on
