@@ -160,10 +160,10 @@ reads the typical SRAM model at all three corners for the SRAM clock pins.
      - 0.255
      -
 
-The Liberty views of run r17 give the insertion of each clock at ss (views
-without OCV derate, on the views' own max extraction): ``core_clk`` 4.259 to
-4.741 ns, ``rx_clk`` 1.990 to 2.103 ns, ``ro_clk`` 1.364 to 2.567 ns, and
-``core_clk`` 1.554 to 1.783 ns at ff. The table above is the clock report's,
+The Liberty views of run r20 give the insertion of each clock at ss (views
+without OCV derate, on the views' own max extraction): ``core_clk`` 3.138 to
+3.659 ns, ``rx_clk`` 1.982 to 2.100 ns, ``ro_clk`` 1.440 to 2.643 ns, and
+``core_clk`` 1.139 to 1.382 ns at ff. The table above is the clock report's,
 with sign-off's extraction and the 5% late derate, so it reads later.
 
 The chip's tree must treat each ``core_clk`` pin as a sink whose registers are
@@ -379,10 +379,10 @@ Scan
 The block has full scan with eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, stitched by placement. A lockup latch
 (sky130_fd_sc_hd__dlxtn_1) sits wherever a chain changes clock domain. The
-flow stitches the chains on each placement. Runs r04 to r17 gave the same
+flow stitches the chains on each placement. Runs r04 to r20 gave the same
 chain lengths, lockup latches and domain order:
 
-.. list-table:: Scan chains, run r17 (the same in runs r04 to r15)
+.. list-table:: Scan chains, run r20 (the same in runs r04 to r17)
    :header-rows: 1
    :widths: 10 15 15 60
 
@@ -411,7 +411,7 @@ In all, 16,802 flops. The longest chain holds 2,101 flops.
 
 **Shift.** ``scan_mode`` and ``scan_en`` are high and ``scan_clk`` runs at up
 to 25 MHz. All three root muxes then select ``scan_clk``, and ``scan_en``
-holds the three regional clock gates open through their test enable. Run r17's
+holds the three regional clock gates open through their test enable. Run r20's
 final netlist passes the shift simulation through all eight chains.
 
 **Capture.** Capture uses the functional clocks, one domain at a time:
@@ -545,7 +545,7 @@ path at every corner starts at ``u_rocopy``'s read port.
 Grid passes and the static drop is 0.316%.
 
 The scan capture test (*Onyx-CLU verification*, Scan capture) passed on
-run r17's final database: one capture per domain, every captured bit equal
+run r20's final database: one capture per domain, every captured bit equal
 to the netlist's own functional step, with the 32 ``u_formatter/fifo_wdata``
 flops behind SRAM outputs capturing unknown values, which checks nothing
 about them. No capture patterns with fault coverage exist.

@@ -94,6 +94,24 @@ The ``u_rocopy`` read loses 0.37 ns from the tree stage's placement
 estimate to sign-off's extraction and the ``u_derand`` read gains 0.02 ns
 (design review row 40: in r17 they lost 0.62 and 0.21 ns).
 
+Own checks and views
+--------------------
+
+After sign-off ``make signoff`` ran the own checks and the hand-off views
+in the same clone and exited 0 at 22:09 UTC (3 h 14 min in all)::
+
+    own checks: 10 of 11 passed, 0 not as signoff/pending says
+    views check: 0 failed (0 could not run), 100 s; exit 0
+
+scan_shift, scan_capture (all three domains; the 32
+``u_formatter/fifo_wdata`` flops behind SRAM outputs capture unknown
+values, as in r17), fourstate, clock_tree, clock_skew, gated_share,
+gate_enable, floorplan, bus_latency and power_sources pass;
+clock_insertion is open as ``signoff/pending`` says. The Liberty views
+give ``core_clk`` 3.138 to 3.659 ns of insertion at ss and 1.139 to
+1.382 ns at ff (no OCV derate), the same as the block within the views
+check's 20 ps tolerance.
+
 Clock report of r20
 -------------------
 

@@ -22,7 +22,9 @@ block is not signed off against its specification: the core clock's
 insertion misses its window.** Its layout is that of run r20 (`runs/r20_clean.rst`),
 the clean run of commit 6d587ad: one `make signoff JOBS=14` from a fresh
 clone with an empty build folder and an empty HOME, every stage built by
-make from committed files, 2 h 45 min to sign-off's verdict. Sign-off
+make from committed files, 2 h 45 min to sign-off's verdict and 3 h 14 min
+in all; `make signoff` exited 0 (own checks: 10 of 11 pass, clock_insertion
+open as `signoff/pending` says; all six hand-off views read back). Sign-off
 ended **SIGNOFF PASS** with 28 checks passed (not applicable: lock,
 frozen, rebuilt, levels, faults, record). Release 1.3 changes no
 RTL, constraint or flow script against 6d587ad, only `signoff/pending`,
@@ -120,11 +122,11 @@ area), and the outline is fixed with it.
 | Global and detailed routing | base route: no overflow, no router marker; the ECO's incremental routes: no router marker | r20, 6d587ad |
 | 90% of lines and branches covered | 99.7% of lines, 99.2% of branches | sign-off's coverage check, r20, 6d587ad |
 | Mutants: 26 of 30 overall, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off's mutants check, r20, 6d587ad |
-| Control outputs known after reset | pass | own check fourstate, r17, b8f099e |
-| Scan shift through all 8 chains | pass on the final ECO database | r17, own checks at b8f099e |
+| Control outputs known after reset | pass | own check fourstate, r20, 6d587ad |
+| Scan shift through all 8 chains | pass on the final ECO database | r20, own checks at 6d587ad |
 | Scan capture on the functional clocks, one domain at a time | pass on the final ECO database: every captured bit of the three domains equals the netlist's own functional step (the 32 flops of `u_formatter/fifo_wdata`, behind SRAM outputs, capture unknown values, which checks nothing about them) | same |
 | Bus of exactly two ungated flops | pass on the final ECO database | same |
-| Hand-off views read back, Liberty held against the block | pass on the final ECO database: all six views read back, models within the 20 ps tolerance of the block on the compared ports at ss and ff | make views, r17, b8f099e |
+| Hand-off views read back, Liberty held against the block | pass on the final ECO database: all six views read back, models within the 20 ps tolerance of the block on the compared ports at ss and ff | make views, r20, 6d587ad |
 
 ## Tools
 
