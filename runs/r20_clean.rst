@@ -288,6 +288,14 @@ Rule on                         Iterations   Overflow (met2/3/4)  Time
 Commit 6d587ad keeps the rule on the trunk and scan-trunk nets only
 (design review row 43), and run r20 is its clean run.
 
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone of 6d587ad with an empty HOME, started at
+21:53 UTC beside r20's own checks and views: ``ci: 7 passed, 0 failed``
+in 1,237 s, over the 20-minute aim (1,165 s at 07651ef beside a sign-off
+run and two trials).
+
 Pictures and what was not checked
 ---------------------------------
 

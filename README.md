@@ -140,7 +140,7 @@ does not pass stand in `signoff/pending`.
     make ci           # what CI runs: model self-test, bench and mutants,
                       # coverage and four-state check, beside the flow
                       # through global placement with scan stitching, early
-                      # sign-off and floorplan check (16 to 19 min)
+                      # sign-off and floorplan check (16 to 21 min)
     make bench        # the eleven testbench runs through signoff
     make flow-place   # synthesis through detailed placement in build/flow
     make flow-cts     # the clock trees, then flow/shift_hold.tcl (shift-mode
@@ -164,9 +164,10 @@ does not pass stand in `signoff/pending`.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 CI runs its function checks and its flow side by side. Its last rehearsal
-on a clean clone with an empty HOME, at commit 07651ef, passed in 1,165 s
-(19 minutes) beside a sign-off run and two tree-stage trials, against a
-20-minute aim. Earlier rehearsals: 943 s at commit 9517430 on an
+on a clean clone with an empty HOME, at commit 6d587ad, passed in 1,237 s
+(21 minutes, over the 20-minute aim) beside the own checks and views of
+run r20. Earlier rehearsals: 1,165 s at commit 07651ef beside a sign-off
+run and two tree-stage trials, 943 s at commit 9517430 on an
 otherwise idle machine, 951 s at commit ca31390, 1,116 s at commit 9e611dc, 965 s at commit 988aa9c,
 1,028 s at ee27bfa, 948 s on an otherwise idle machine at bc1877c. Build output goes to
 `build/`, which may be a link to a cache folder.
@@ -175,9 +176,8 @@ These commands were tried as a new user would for release 1.3: `make
 signoff` in one fresh clone with an empty HOME (run r20), and `make
 clock-report` and `make flow-image` in the same clone once sign-off had
 ended; each ran as described, and `make clock-report` exits non-zero
-since the insertion window is missed. Commits after 07651ef change
-`flow/cts.tcl`, `flow/eco.tcl` and documents only, none of which CI runs;
-the CI rehearsal of this release is in `runs/r20_clean.rst`.
+since the insertion window is missed. `.ci/run` ran in another fresh
+clone of 6d587ad (below).
 
 `make signoff` passes only if sign-off ends in SIGNOFF PASS or SIGNOFF OPEN
 (every failing item listed in `signoff/pending`) and every own check passes
