@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/onyx_clu.toml
 JOBS ?= 8
 
-.PHONY: clock-report all ci ci-function ci-layout model-test cases bench mutants coverage fourstate scan-capture early floorplan-check signoff \
+.PHONY: clock-report all ci ci-function ci-layout model-test cases bench mutants coverage fourstate pointer-skew scan-capture early floorplan-check signoff \
         own-checks stage-sums power-sources power-sources-check gds lef lib netlist spef sdc
 
 all: ci
@@ -32,6 +32,11 @@ coverage:
 # Control outputs known after reset, from an all-unknown start (Icarus).
 fourstate:
 	python3 scripts/fourstate_sim.py
+
+# One link's Gray write pointer 0.6 ns late at the core, across four core
+# reset releases: skew bits and write slots (Icarus).
+pointer-skew:
+	python3 scripts/pointer_skew_sim.py
 
 # One capture per clock domain on the routed netlist, every bit shifted out
 # and compared with the netlist's own next state (Icarus).
@@ -65,7 +70,7 @@ ci:
 	cat $(CI_LOGS)/function.log $(CI_LOGS)/layout.log; \
 	exit $$status
 
-ci-function: model-test mutants coverage fourstate
+ci-function: model-test mutants coverage fourstate pointer-skew
 
 ci-layout: flow-global-place early floorplan-check
 

@@ -9,6 +9,7 @@
     "rtl/clock_reset.sv",
     "rtl/config_regs.sv",
     "rtl/tp_pipe.sv",
+    "rtl/rx_pointer_sync.sv",
     "rtl/rx_buffer.sv",
     "rtl/ring_writer.sv",
     "rtl/accept_control.sv",

@@ -327,9 +327,24 @@ proc remove_delay {inst} {
   lappend ::reroute $input
 }
 
-# Only far-sink and SRAM branches take repeaters: they were padded with
-# delay cells to the latest branch at the tree stage, so a repeater's delay
-# is taken back from those cells. The tree nets without a non-default rule
+# A side branch's first cell, for a net driven inside that branch: the
+# long-wire cell clk_side_NAME_N itself, its repeaters clk_side_NAME_N_rK
+# and its end cell clk_end_NAME_N (flow/cts.tcl, build_side). The root and
+# side inverters in front of several branches (clk_side_root_NAME,
+# clk_side_NAME, clk_side_NAME_sK) belong to no one branch. Returns "" for
+# every other cell.
+proc side_branch_first {name} {
+  if {[regexp {^clk_side_(\w+)_(\d+)(?:_r\d+)?$} $name -> branch index]
+      || [regexp {^clk_end_(\w+)_(\d+)$} $name -> branch index]} {
+    return clk_side_${branch}_$index
+  }
+  return ""
+}
+
+# Only far-sink and SRAM branches, the side branches, take repeaters: they
+# were padded with delay cells in front of their first cell to the latest
+# branch at the tree stage, so a repeater's delay is taken back from those
+# cells. The tree nets without a non-default rule
 # are routed again on met3 and met4 without their diodes, which adds no
 # stage; the nets with a rule keep their base route. (A first run
 # of this stage put repeaters on the trunk wires as well; the correlation
@@ -365,7 +380,8 @@ foreach entry $chosen {
   set net [$::block findNet $name]
   if {$net eq "NULL"} continue
   set driver [$net getFirstOutput]
-  set branch [expr {$driver ne "NULL" && [regexp {^clk_(far|sram)_} [[$driver getInst] getName]]}]
+  set first [expr {$driver eq "NULL" ? "" : [side_branch_first [[$driver getInst] getName]]}]
+  set branch [expr {$first ne "" && [$::block findInst $first] ne "NULL"}]
   if {!$branch && [is_ruled $net]} {
     lappend ::ruled_kept [$net getName]
     utl::info FLW 1032 "[$net getName]: $reason, but it carries a non-default rule; kept on its base route with its diodes."
@@ -377,9 +393,9 @@ foreach entry $chosen {
     utl::info FLW 984 "[$net getName]: $reason; routed again on met3 and met4 without its diodes."
     continue
   }
-  # The delay cells in front of the branch buffer, nearest first, with
-  # their own delay at ss on the extracted wires.
-  set buffer [$driver getInst]
+  # The delay cells in front of the branch's first cell, nearest first,
+  # with their own delay at ss on the extracted wires.
+  set buffer [$::block findInst $first]
   set cells {}
   set cell $buffer
   while {[set cell [delay_in_front $cell]] ne ""} {

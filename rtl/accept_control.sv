@@ -13,6 +13,7 @@ module accept_control (
   input  logic [6:0]  ref_slot,
   input  logic [2:0]  ref_id,
   input  logic        ring_contiguous,
+  input  logic        gap,
   input  logic [2:0]  corr_done_count,
   input  logic [2:0]  loaded_count,
   input  logic [2:0]  trailer_count,
@@ -23,6 +24,7 @@ module accept_control (
   output logic [6:0]  win_slot,
   output logic [2:0]  win_id,
   output logic [63:0] evt_header,
+  output logic        event_gap,
   output logic        idle,
   output logic [2:0]  in_flight,
   output logic [7:0]  lost_count,
@@ -40,7 +42,9 @@ module accept_control (
 
   assign served = l0_accept && !l0_busy && !rst;
   assign lost = l0_accept && l0_busy && !rst;
-  assign in_flight = accept_count - trailer_count;
+  // An event is in flight from its serving edge: accept_count advances one
+  // edge later, on locating, so the locating event is counted beside it.
+  assign in_flight = accept_count + 3'(locating) - trailer_count;
   assign idle = in_flight == 3'd0;
 
   always_ff @(posedge clk) begin
@@ -122,6 +126,21 @@ module accept_control (
     end
     if (locating) begin
       evt_header[2] <= misaligned;
+    end
+  end
+
+  // GAP FLAG
+  // A gap counted at the serving edge or later, up to the end of the window
+  // read, sets the event's gap flag; the correlation unit takes the flag when
+  // its read ends. Only one event lies between these points at a time, since
+  // an accept is served only once the correlation unit is done with the last.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_gap <= 1'b0;
+    end else if (served) begin
+      event_gap <= gap;
+    end else if (gap) begin
+      event_gap <= 1'b1;
     end
   end
 

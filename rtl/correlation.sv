@@ -8,7 +8,7 @@ module correlation #(
   input  logic [6:0]   win_slot,
   input  logic [2:0]   win_id,
   input  logic [63:0]  evt_header,
-  input  logic [2:0]   gap_count,
+  input  logic         event_gap,
   input  logic [299:0] pedestals,
   input  logic [47:0]  taps,
   output logic [2:0]   done_count,
@@ -43,7 +43,6 @@ module correlation #(
   logic       running;
   logic       start;
   logic [1:0] slot;                       // event number mod 4
-  logic [2:0] gap_start;
   logic       derand_finished;
   logic       rocopy_finished;
   logic       running_next;
@@ -74,7 +73,6 @@ module correlation #(
   always_ff @(posedge clk) begin
     if (start) begin
       slot <= evt_header[17:16];
-      gap_start <= gap_count;
     end
   end
 
@@ -165,7 +163,7 @@ module correlation #(
         expected_id <= expected_id + 3'd1;
       end
       if (fill_count == 5'(READS - 1)) begin
-        gap_seen <= gap_count != gap_start;
+        gap_seen <= event_gap;
         checks_done <= 1'b1;
       end
     end

@@ -150,80 +150,100 @@ module onyx_clu #(
   logic [4:0]   buf_overrun;
   logic         buf_pop;
   logic         buf_resync;
+  logic [2:0]   rx_write_gray;            // link 0's, the one that crosses
+  logic [2:0]   rx_synced_pointer;
+
+  // The five write pointers share rx_clk and rx_rst and are one value. Only
+  // link 0's crosses, and its synchronized copy serves all five read sides.
+  rx_pointer_sync u_rx_sync (
+    .clk            (core_clk_root),
+    .write_gray     (rx_write_gray),
+    .synced_pointer (rx_synced_pointer)
+  );
 
   rx_buffer u_rx0 (
-    .rx_clk     (rx_clk_root),
-    .rx_rst     (rx_rst),
-    .rx_word    (rx_data[63:0]),
-    .rx_valid   (rx_valid[0]),
-    .clk        (core_clk_root),
-    .rst        (core_rst),
-    .pop        (buf_pop),
-    .resync     (buf_resync),
-    .word       (buf_word[63:0]),
-    .word_valid (buf_word_valid[0]),
-    .available  (buf_available[0]),
-    .overrun    (buf_overrun[0])
+    .rx_clk         (rx_clk_root),
+    .rx_rst         (rx_rst),
+    .rx_word        (rx_data[63:0]),
+    .rx_valid       (rx_valid[0]),
+    .clk            (core_clk_root),
+    .rst            (core_rst),
+    .pop            (buf_pop),
+    .resync         (buf_resync),
+    .synced_pointer (rx_synced_pointer),
+    .write_gray     (rx_write_gray),
+    .word           (buf_word[63:0]),
+    .word_valid     (buf_word_valid[0]),
+    .available      (buf_available[0]),
+    .overrun        (buf_overrun[0])
   );
 
   rx_buffer u_rx1 (
-    .rx_clk     (rx_clk_root),
-    .rx_rst     (rx_rst),
-    .rx_word    (rx_data[127:64]),
-    .rx_valid   (rx_valid[1]),
-    .clk        (core_clk_root),
-    .rst        (core_rst),
-    .pop        (buf_pop),
-    .resync     (buf_resync),
-    .word       (buf_word[127:64]),
-    .word_valid (buf_word_valid[1]),
-    .available  (buf_available[1]),
-    .overrun    (buf_overrun[1])
+    .rx_clk         (rx_clk_root),
+    .rx_rst         (rx_rst),
+    .rx_word        (rx_data[127:64]),
+    .rx_valid       (rx_valid[1]),
+    .clk            (core_clk_root),
+    .rst            (core_rst),
+    .pop            (buf_pop),
+    .resync         (buf_resync),
+    .synced_pointer (rx_synced_pointer),
+    .write_gray     (),
+    .word           (buf_word[127:64]),
+    .word_valid     (buf_word_valid[1]),
+    .available      (buf_available[1]),
+    .overrun        (buf_overrun[1])
   );
 
   rx_buffer u_rx2 (
-    .rx_clk     (rx_clk_root),
-    .rx_rst     (rx_rst),
-    .rx_word    (rx_data[191:128]),
-    .rx_valid   (rx_valid[2]),
-    .clk        (core_clk_root),
-    .rst        (core_rst),
-    .pop        (buf_pop),
-    .resync     (buf_resync),
-    .word       (buf_word[191:128]),
-    .word_valid (buf_word_valid[2]),
-    .available  (buf_available[2]),
-    .overrun    (buf_overrun[2])
+    .rx_clk         (rx_clk_root),
+    .rx_rst         (rx_rst),
+    .rx_word        (rx_data[191:128]),
+    .rx_valid       (rx_valid[2]),
+    .clk            (core_clk_root),
+    .rst            (core_rst),
+    .pop            (buf_pop),
+    .resync         (buf_resync),
+    .synced_pointer (rx_synced_pointer),
+    .write_gray     (),
+    .word           (buf_word[191:128]),
+    .word_valid     (buf_word_valid[2]),
+    .available      (buf_available[2]),
+    .overrun        (buf_overrun[2])
   );
 
   rx_buffer u_rx3 (
-    .rx_clk     (rx_clk_root),
-    .rx_rst     (rx_rst),
-    .rx_word    (rx_data[255:192]),
-    .rx_valid   (rx_valid[3]),
-    .clk        (core_clk_root),
-    .rst        (core_rst),
-    .pop        (buf_pop),
-    .resync     (buf_resync),
-    .word       (buf_word[255:192]),
-    .word_valid (buf_word_valid[3]),
-    .available  (buf_available[3]),
-    .overrun    (buf_overrun[3])
+    .rx_clk         (rx_clk_root),
+    .rx_rst         (rx_rst),
+    .rx_word        (rx_data[255:192]),
+    .rx_valid       (rx_valid[3]),
+    .clk            (core_clk_root),
+    .rst            (core_rst),
+    .pop            (buf_pop),
+    .resync         (buf_resync),
+    .synced_pointer (rx_synced_pointer),
+    .write_gray     (),
+    .word           (buf_word[255:192]),
+    .word_valid     (buf_word_valid[3]),
+    .available      (buf_available[3]),
+    .overrun        (buf_overrun[3])
   );
 
   rx_buffer u_rx4 (
-    .rx_clk     (rx_clk_root),
-    .rx_rst     (rx_rst),
-    .rx_word    (rx_data[319:256]),
-    .rx_valid   (rx_valid[4]),
-    .clk        (core_clk_root),
-    .rst        (core_rst),
-    .pop        (buf_pop),
-    .resync     (buf_resync),
-    .word       (buf_word[319:256]),
-    .word_valid (buf_word_valid[4]),
-    .available  (buf_available[4]),
-    .overrun    (buf_overrun[4])
+    .rx_clk         (rx_clk_root),
+    .rx_rst         (rx_rst),
+    .rx_word        (rx_data[319:256]),
+    .rx_valid       (rx_valid[4]),
+    .clk            (core_clk_root),
+    .rst            (core_rst),
+    .pop            (buf_pop),
+    .resync         (buf_resync),
+    .synced_pointer (rx_synced_pointer),
+    .write_gray     (),
+    .word           (buf_word[319:256]),
+    .word_valid     (buf_word_valid[4]),
+    .available      (buf_available[4]),
+    .overrun        (buf_overrun[4])
   );
 
   // RING
@@ -236,7 +256,7 @@ module onyx_clu #(
   logic [159:0] hist_dout1;
   logic [6:0]   ref_slot;
   logic [2:0]   ref_id;
-  logic [2:0]   gap_count;
+  logic         gap;
 
   ring_writer u_ring_writer (
     .clk             (core_clk_root),
@@ -256,7 +276,7 @@ module onyx_clu #(
     .ref_slot        (ref_slot),
     .ref_id          (ref_id),
     .ring_contiguous (ring_contiguous),
-    .gap_count       (gap_count),
+    .gap             (gap),
     .err_overrun     (err_overrun),
     .err_parity      (err_parity),
     .err_id_gap      (err_id_gap),
@@ -333,6 +353,7 @@ module onyx_clu #(
   logic [6:0]  win_slot;
   logic [2:0]  win_id;
   logic [63:0] evt_header;
+  logic        event_gap;
   logic [2:0]  corr_done_count;
   logic [2:0]  loaded_count;
   logic [2:0]  trailer_count;
@@ -354,6 +375,7 @@ module onyx_clu #(
     .ref_slot        (ref_slot),
     .ref_id          (ref_id),
     .ring_contiguous (ring_contiguous),
+    .gap             (gap),
     .corr_done_count (corr_done_count),
     .loaded_count    (loaded_count),
     .trailer_count   (trailer_count),
@@ -364,6 +386,7 @@ module onyx_clu #(
     .win_slot        (win_slot),
     .win_id          (win_id),
     .evt_header      (evt_header),
+    .event_gap       (event_gap),
     .idle            (idle),
     .in_flight       (in_flight),
     .lost_count      (lost_count),
@@ -397,7 +420,7 @@ module onyx_clu #(
     .win_slot     (win_slot),
     .win_id       (win_id),
     .evt_header   (evt_header),
-    .gap_count    (gap_count),
+    .event_gap    (event_gap),
     .pedestals    (pedestals),
     .taps         (taps),
     .done_count   (corr_done_count),

@@ -17,7 +17,7 @@ module ring_writer (
   output logic [6:0]   ref_slot,
   output logic [2:0]   ref_id,
   output logic         ring_contiguous,
-  output logic [2:0]   gap_count,
+  output logic         gap,                // a gap is counted at this edge
   output logic [4:0]   err_overrun,
   output logic [4:0]   err_parity,
   output logic [4:0]   err_id_gap,
@@ -165,7 +165,6 @@ module ring_writer (
   // CONTINUITY
   logic [7:0] contiguous_count;
   logic [7:0] contiguous_count_next;
-  logic       gap_now;
 
   always_comb begin
     contiguous_count_next = contiguous_count;
@@ -176,19 +175,15 @@ module ring_writer (
     end
   end
 
-  assign gap_now = (entry_pending && entry_gap) || (resync_now && !resync_before);
+  assign gap = (entry_pending && entry_gap) || (resync_now && !resync_before);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       contiguous_count <= '0;
       ring_contiguous <= 1'b0;
-      gap_count <= '0;
     end else begin
       contiguous_count <= contiguous_count_next;
       ring_contiguous <= contiguous_count_next >= {1'b0, latency} + 8'd8;
-      if (gap_now) begin
-        gap_count <= gap_count + 3'd1;
-      end
     end
   end
 

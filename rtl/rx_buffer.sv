@@ -8,6 +8,8 @@ module rx_buffer (
   input  logic        rst,
   input  logic        pop,
   input  logic        resync,
+  input  logic [2:0]  synced_pointer,     // the one synchronized write pointer of all five links
+  output logic [2:0]  write_gray,
   output logic [63:0] word,
   output logic        word_valid,
   output logic        available,
@@ -18,7 +20,6 @@ module rx_buffer (
   logic [64:0] entry [4];                 // {rx_valid, word}
   logic [2:0]  write_pointer;
   logic [2:0]  write_pointer_next;
-  logic [2:0]  write_gray;
 
   assign write_pointer_next = write_pointer + 3'd1;
 
@@ -38,25 +39,14 @@ module rx_buffer (
     end
   end
 
-  // POINTER CROSSING
-  // Only the registered Gray copy crosses, so at most one bit is changing
-  // when the core edge samples it.
-  logic [2:0] synced_gray;
-
-  for (genvar i = 0; i < 3; i++) begin : g_sync
-    sync_bit u_sync (
-      .clk (clk),
-      .d   (write_gray[i]),
-      .q   (synced_gray[i])
-    );
-  end
-
   // READ SIDE
-  logic [2:0] synced_pointer;
+  // The five buffers share rx_clk and rx_rst, so their write pointers are one
+  // value. One synchronized copy of it (rx_pointer_sync) loads every read
+  // pointer and gives every lead, so that the entries of one rx edge stay
+  // together whatever the synchronizers resolve.
   logic [2:0] read_pointer;
   logic [2:0] lead;
 
-  assign synced_pointer = {synced_gray[2], ^synced_gray[2:1], ^synced_gray};
   assign lead = synced_pointer - read_pointer;
   assign available = lead != 3'd0;
   assign overrun = lead >= 3'd3;

@@ -33,6 +33,8 @@ def checks(args):
           f"{args.results}/scan_chains.json", "--out", f"{args.out}/scan_capture"]),
         ("fourstate", ["fourstate"],
          [PYTHON, "scripts/fourstate_sim.py", "--out", f"{args.out}/fourstate"]),
+        ("pointer_skew", ["pointer_skew"],
+         [PYTHON, "scripts/pointer_skew_sim.py", "--out", f"{args.out}/pointer_skew"]),
         ("clock", ["clock_tree", "clock_insertion", "clock_skew", "gated_share", "gate_enable"],
          [PYTHON, "scripts/clock_report.py", "--odb", final, "--spef", spef,
           "--corners", *args.corners]),
