@@ -82,7 +82,8 @@
       "+test=clock_ratio",
       "+test=rx_fast",
       "+test=errors",
-      "+test=config_running"
+      "+test=config_running",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,6 +32,7 @@ clock_ratio      rx at exactly 2:1 with a drifting phase, then rx 0.5% slow: no 
 rx_fast          rx 0.5% fast: overrun bits set
 errors           parity and crossing-ID errors, a missing word, a gap during a window read, a misaligned accept
 config_running   writes while running and while not idle are refused, run cleared with events in flight, new configurations applied
+edges            at L = 16: STATUS read one edge ahead of a served accept, eight gaps in a row during a window read, and accepts served on six edges around a gap's counting edge (gap flag up to that edge, none after, then lost)
 ================ ==============================================================
 
 The model's own hand-worked checks (``python3 model/test_model.py``, 23
@@ -47,7 +48,7 @@ All figures are from ``signoff run`` at W = 6.
 =================================== ============== ===========================
 Check                               Result         Bar
 =================================== ============== ===========================
-bench, eleven runs                  pass, 2.6 s    all pass, under 40 s
+bench, twelve runs                  pass, 2.6 s    all pass, under 40 s
 event_cycles                        480            at most 800
 line coverage                       99.7%          90%
 branch coverage                     99.2%          90%
@@ -74,6 +75,12 @@ scan_shift       ``scripts/scan_shift_sim.py``: shifts a        a netlist copy w
                  compares every ``scan_out``
 fourstate        ``scripts/fourstate_sim.py``: control outputs  RTL copies with a reset removed
                  known after reset from an all-unknown start
+pointer_skew     ``scripts/pointer_skew_sim.py``: core at       the RTL of commit 35e2ad2, whose five buffers
+                 exactly 2:1, one link's Gray write pointer     synchronized their own pointers (78 and 76
+                 forced 0.6 ns late at the core, four core      slot mismatches, ERRORS 0x040000)
+                 reset releases one edge apart, link 3 framed
+                 two crossings late (ERRORS 0) and three early
+                 (written three slots ahead of link 0)
 clock_tree,      ``scripts/clock_report.py``: every core_clk    the first clock tree (insertion 6.0 to 6.4 ns
 clock_insertion, sink (flops and SRAM clock pins) at each       at ss); for the inversion count, a copy of
 clock_skew,      corner with extracted parasitics; insertion    r17's tree-stage database with one cluster

@@ -20,6 +20,7 @@ PULSE_TAPS = [205, 1024, 614, 205]
 # Action codes, shared with tb/onyx_clu_tb.sv
 WRITE, READ, POLL, CONFIGURE, ACCEPT, CHECK_BUSY = 0x01, 0x02, 0x03, 0x04, 0x05, 0x06
 CORE_RESET, RX_RESET, RO_RESET, RO_READY, DRAIN, END = 0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C
+READ_AT_ACCEPT = 0x0D
 INJECT, LINK_DELAY, RX_CLOCK, WATCHDOG = 0x10, 0x11, 0x12, 0x13
 SERVE, LOSE, OPTIONAL, IGNORE = 0, 1, 2, 3
 EQUAL, NOT_EQUAL, SERVED_COUNT = 0, 1, 2
@@ -192,8 +193,11 @@ def config_sets(stream):
                     taps=small_taps, pedestals=[0] * 25)
     noisy = Config(latency=100, threshold=3, gain=gain, gram=gram, taps=PULSE_TAPS,
                    pedestals=[p - 4 for p in stream.baseline])
+    # A short latency lets the ring turn contiguous again soon after a gap.
+    short = Config(latency=16, threshold=40, gain=gain, gram=gram, taps=PULSE_TAPS,
+                   pedestals=list(stream.baseline))
     return {"nominal": nominal, "bipolar": bipolar, "extreme": extreme, "stress": stress,
-            "noisy": noisy}
+            "noisy": noisy, "short": short}
 
 
 # SCHEDULE
@@ -304,8 +308,11 @@ class Run:
         self.last_served = anchor
 
     def accept(self, anchor, kind, delay=0, guaranteed=False, measure=False, gap=False,
-               misaligned=False, bcid=None, crossing=None, note=""):
-        """Accept driven at link-0 crossing anchor; the window T follows the latency."""
+               misaligned=False, bcid=None, crossing=None, status=None, note=""):
+        """Accept driven at link-0 crossing anchor; the window T follows the latency.
+
+        With status (shown, not shown), a STATUS read starts one edge ahead of
+        the accept and must return one of the two values."""
         assert anchor >= self.cursor, (self.name, anchor, self.cursor)
         crossing = anchor - self.config.latency - 1 if crossing is None else crossing
         bcid = crossing % 4096 if bcid is None else bcid
@@ -323,9 +330,12 @@ class Run:
             self.log.lose(bcid)
             self.lost_pending = True
         flags = bcid | (kind << 12) | (guaranteed << 16) | (measure << 17)
-        self.action(ACCEPT, anchor, delay, args=(flags, offset, 0),
+        code, extra = ACCEPT, 0
+        if status is not None:
+            code, extra = READ_AT_ACCEPT, status[0] | (status[1] << 16)
+        self.action(code, anchor, delay, args=(flags, offset, extra),
                     note=note or f"accept {'MXOI'[kind]} bcid {bcid:#05x} T {crossing}")
-        self.cursor = anchor
+        self.cursor = anchor + (ACCESS_CROSSINGS if status is not None else 0)
 
     def check_servable(self, anchor, kind, guaranteed):
         """Serve and guaranteed accepts only where every lossless condition holds."""
@@ -766,6 +776,37 @@ def run_config_running(run):
     run.finish()
 
 
+def run_edges(run):
+    run.startup(config="short")
+    # A STATUS read whose request is sampled one edge ahead of a served accept
+    # shows the event in flight and l0_busy, or neither.
+    run.accept(300, SERVE, status=(0x0E, 0x03), note="accept one edge into a STATUS read")
+
+    # Eight gaps in a row during the window read, from the first rx edge after
+    # the serving edge.
+    run.accept(550, SERVE, gap=True, note="eight gaps during the window read")
+    for crossing in range(551, 559):
+        run.inject_invalid(crossing, 2)
+
+    # One gap, and one accept for each of six serving edges around the edge
+    # at which the core counts it. The word sampled at an rx edge is counted
+    # at the fourth core edge after it, and an accept driven at the first
+    # core edge after that rx edge is served at the second. Accepts served up
+    # to the counting edge carry the gap flag, one served at the next edge
+    # has its window before the gap, and later ones are lost.
+    gap = 800
+    for offset, kind in ((-3, SERVE), (-2, SERVE), (-1, SERVE), (0, SERVE), (1, SERVE), (2, LOSE)):
+        edge = offset + 2                   # edges after the accept's first edge
+        anchor = gap - 1 if edge < 0 else gap
+        run.accept(anchor, kind, delay=edge + 2 if edge < 0 else edge, gap=offset <= 0,
+                   note=f"accept served {offset:+d} edges from the counting edge of a gap at {gap}")
+        run.inject_invalid(gap, 4)
+        gap += 300
+    run.accept(gap, SERVE, note="reports the lost accept")
+    run.at(gap + 60)
+    run.finish(errors=(1 << 12) | (1 << 14))
+
+
 RUNS = [
     ("workload", run_workload),
     ("core_reset", run_core_reset),
@@ -778,6 +819,7 @@ RUNS = [
     ("rx_fast", run_rx_fast),
     ("errors", run_errors),
     ("config_running", run_config_running),
+    ("edges", run_edges),
 ]
 
 

@@ -25,6 +25,7 @@ module onyx_clu_tb;
   localparam logic [7:0] RO_READY = 8'h0A;
   localparam logic [7:0] DRAIN = 8'h0B;
   localparam logic [7:0] END = 8'h0C;
+  localparam logic [7:0] READ_AT_ACCEPT = 8'h0D;
   localparam logic [7:0] INJECT = 8'h10;
   localparam logic [7:0] LINK_DELAY = 8'h11;
   localparam logic [7:0] RX_CLOCK = 8'h12;
@@ -1003,6 +1004,20 @@ module onyx_clu_tb;
         end
         ACCEPT:
           issue_accept(arg0, int'(arg1), late);
+        READ_AT_ACCEPT: begin
+          // STATUS read with an accept sampled one edge after the request:
+          // the read shows the accept (arg2[15:0]) or does not (arg2[31:16]).
+          fork
+            register_read(STATUS, value);
+            begin
+              @(core_drive);
+              issue_accept(arg0, int'(arg1), late);
+            end
+          join
+          if (value !== {16'h0, arg2[15:0]} && value !== {16'h0, arg2[31:16]})
+            fail($sformatf("STATUS %h with an accept one edge after the request, expected %h or %h",
+                           value, arg2[15:0], arg2[31:16]));
+        end
         CHECK_BUSY: begin
           @(core_sample);
           if (l0_busy !== arg0[0])

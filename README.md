@@ -141,7 +141,7 @@ does not pass stand in `signoff/pending`.
                       # coverage and four-state check, beside the flow
                       # through global placement with scan stitching, early
                       # sign-off and floorplan check (16 to 21 min)
-    make bench        # the eleven testbench runs through signoff
+    make bench        # the twelve testbench runs through signoff
     make flow-place   # synthesis through detailed placement in build/flow
     make flow-cts     # the clock trees, then flow/shift_hold.tcl (shift-mode
                       # clock balance and hold repair)
