@@ -15,7 +15,9 @@ way. Rows 36 to 42 come from a fifth, of the budget for moving the macro
 rows against the bus column, which read the requirements, the updated plan
 and the SRAMs' LEF and Liberty and worked cases on run r17's placement
 database with a copy of the tree stage's cutting rules; row 43 is a
-fault that run r19 found. Rows 15 to 26 are findings against a budget that was not yet built, so
+fault that run r19 found. Rows 44 to 47 are faults of the RTL frozen at
+35e2ad2 and of the ECO script, each shown against the plan and the
+interface notes by a simulation or by reading the script. Rows 15 to 26 are findings against a budget that was not yet built, so
 their fix and status say what is planned and what has run. The status column says what the named test
 or run showed on the design at W = 6, with the bench and mutation runs of
 ``signoff run --only lock,design,bench,mutants``.
@@ -115,7 +117,9 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        never shrinks, every read is an overrun and ``l0_busy`` stays high.
      - breaks function
      - After reset, overrun or an rx reset the read side reloads its pointer
-       from the synchronized write pointer, discarding the backlog.
+       from the synchronized write pointer, discarding the backlog. A pause
+       of the core clock is excluded by the integration limit that
+       ``core_clk`` runs without pause, and is not recovered.
      - bench ``core_reset`` (recovery after a reset in mid-traffic),
        ``rx_fast``
      - passes
@@ -520,3 +524,58 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        side nets; run r20
      - no overflow after 15 iterations in 29 s; run r20: no overflow in
        110 s with no rule taken off, SIGNOFF PASS
+   * - 44
+     - Core at exactly 2:1, core edges 0.3 ns after rx edges, and link 3's
+       Gray write pointer reaching its synchronizers 0.6 ns after the other
+       four. Each buffer synchronized its own copy of the one write
+       pointer, so at every other core edge link 3's copy was one entry
+       behind, and a core reset released on such an edge loaded read
+       pointers one entry apart, which stayed apart. With link 3 framed two
+       crossings late, ERRORS read 0x040000 (its skew bit) after two of four
+       releases. Framed three crossings early, with the other four pointers
+       late, it was written four slots behind link 0, and no event was
+       flagged misaligned.
+     - breaks function
+     - Link 0's Gray pointer alone crosses (``rx_pointer_sync``), and its
+       synchronized copy loads every read pointer and gives every lead
+       (RTL freeze at dbb352a).
+     - ``pointer_skew`` (``make pointer-skew``, Icarus), four core-reset
+       releases in each of the two cases
+     - fails on the RTL of 35e2ad2 (78 and 76 slot mismatches, ERRORS
+       0x040000 after releases 1 and 3); passes
+   * - 45
+     - A STATUS read whose request is first sampled one edge ahead of a
+       served accept returned 0x07: ``l0_busy`` set, idle set and nothing
+       in flight. The in-flight count came from the accept count, which
+       advances one edge after the serving edge.
+     - minor
+     - An event counts as in flight from its serving edge, in STATUS, in
+       the quasi-static write check and in the four-in-flight term of
+       ``l0_busy``.
+     - bench ``edges``, the STATUS read one edge ahead of an accept
+     - fails on the RTL of 35e2ad2 (STATUS 0x07); passes
+   * - 46
+     - The gap flag came from a 3-bit gap count, sampled when the
+       correlation unit started and compared when its read ended. Eight
+       gaps during one read brought the count back to its start. The start
+       was sampled on the gated correlation clock three edges after the
+       serving edge, so gaps counted on the first edges after an accept
+       were already in it.
+     - minor
+     - The gap pulse sets a flag that the serving edge loads, and the
+       correlation unit takes the flag when its read ends.
+     - bench ``edges``: eight gaps in a row during a read, and one gap with
+       accepts served on six edges around its counting edge
+     - fails on the RTL of 35e2ad2 (four events without the flag); passes
+   * - 47
+     - The ECO's clock-branch repeater step chose its branches by the driver
+       names ``clk_far_*`` and ``clk_sram_*``, which no clock script has
+       made since the side branches were rebuilt, so every side-branch net
+       over the slew fell to the plain reroute and no delay was given back.
+       Run r20 needed no repeater (clock-pin slew 108.7 ps at tt).
+     - breaks the flow
+     - The step takes nets driven by a side branch's cells
+       (``clk_side_NAME_N``, its repeaters, ``clk_end_NAME_N``) and gives
+       back delay from in front of ``clk_side_NAME_N``.
+     - run r21's ECO log
+     - see run r21

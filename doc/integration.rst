@@ -112,7 +112,9 @@ its root, which selects ``scan_clk`` while ``scan_mode`` is high.
      - east
      - 12.5 ns
      - 0.4 ns
-     - Everything not listed below, including both bus stages.
+     - Everything not listed below, including both bus stages. It runs
+       without pause in functional use. A stop (as for scan capture) must
+       be followed by a core reset.
    * - ``rx_clk``
      - west
      - 25 ns

@@ -56,10 +56,11 @@ Level-0 accept
 --------------
 
 The chip controller drives ``l0_accept`` high for one core cycle with the
-crossing number in ``l0_bcid``. The accept of crossing T is expected while
-link 0's newest delivered word is about crossing T + L + 1 (L the accept
-latency register); the window is then found by crossing ID within two
-crossings either way, and otherwise the event is flagged misaligned.
+crossing number in ``l0_bcid``. At exactly 2:1 the accept of crossing T is
+expected while link 0's newest delivered word is T + L + 2 (L the accept
+latency register). It is found by crossing ID from T + L to T + L + 4 and
+flagged misaligned otherwise. A faster core clock moves that range by up to
+one crossing earlier.
 
 An accept is served exactly when ``l0_busy`` is low at the core edge that
 samples it. ``l0_busy`` is high from that edge. An accept sampled while
@@ -79,7 +80,8 @@ The port is a four-phase handshake on the core clock.
 2. The block raises ``cfg_ack`` exactly two core edges after the first edge
    that samples ``cfg_req`` high with ``cfg_ack`` low. A write takes effect
    at the edge that raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid
-   from that edge while ``cfg_ack`` stays high.
+   from that edge while ``cfg_ack`` stays high. A read returns the register
+   as it stands before the edge that raises ``cfg_ack``.
 3. The controller lowers ``cfg_req``. The block lowers ``cfg_ack`` exactly two
    core edges after the first edge that samples ``cfg_req`` low, and a new
    request is taken only once ``cfg_ack`` is low. ``cfg_rdata`` is 0 while
@@ -110,7 +112,7 @@ Address       Name        Access Reset      Fields
                                             [19:15] skew, one bit a link; [20] write_error.
                                             Sticky; writing 1 to a bit clears it
 0x0003        LOST        ro     0          [7:0] lost accepts not yet reported, [19:8] l0_bcid of
-                                            the first of them
+                                            the first of them. [19:8] is 0 while [7:0] is 0
 0x0004        EVENTS      ro     0          [31:0] served accepts since reset, wrapping
 0x0005        LATENCY     qs     100        [6:0] accept latency L in crossings, legal 16 to 100
 0x0006        THRESHOLD   qs     0          [15:0] hit threshold
@@ -124,8 +126,10 @@ The STATUS reset value is the value read once the reset synchronizer has
 released with every link stopped: idle set, ring not contiguous, busy set.
 Bits of ERRORS are set by the ring writer as it takes words: overrun when a
 lead of 3 or more is seen, parity on a word with even parity, id_gap when a
-valid word's crossing ID is not one more than the link's previous valid word
-(or a word is missing), skew when a word's skew lies outside -2 to 2.
+valid word's crossing ID is not one more per entry than the link's previous
+valid word (or a word is missing), skew when a word's skew lies outside -2 to
+2. The ID check restarts at every resynchronization, so the first valid word
+after one sets no id_gap.
 
 Output words
 ------------
@@ -190,8 +194,9 @@ Core reset in mid-traffic                              As in the design plan: co
                                                        FIFO emptied, partly read event cut off, ``l0_busy`` high until run
                                                        is set again and the ring is contiguous
 Register request in the first cycle after core reset   Acknowledged two edges after the reset synchronizer releases
-Accept in the first cycle after core reset             Ignored while the synchronizer holds reset; afterwards lost and
-                                                       counted (run is clear)
+Accept in the first cycle after core reset             An accept sampled up to the second core edge after ``core_rst_n``
+                                                       rises is ignored. From the third edge on it is lost and counted
+                                                       (run is clear)
 rx reset in mid-traffic                                No word taken; gap counted; ``l0_busy`` high until L + 8 crossings
                                                        after the reset; events already past their window read are
                                                        unaffected

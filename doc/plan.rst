@@ -107,19 +107,21 @@ Link n carries crystal row n. ``rx_valid[n]`` marks a word in that rx cycle.
 
 **Receive buffers.** Every rx edge outside rx reset writes one entry of each
 buffer, holding the word and its ``rx_valid`` bit, whether or not the old
-entry was read. All five buffers therefore advance together. Each has its own
-3-bit Gray write pointer, synchronized into the core domain by two stages. The
-core side takes an entry from all five buffers at once, when all five
-synchronized pointers show one, so entries of one rx edge stay together.
+entry was read. All five buffers therefore advance together, and their
+3-bit write pointers are one value. Link 0's Gray copy of it is synchronized
+into the core domain by two stages, and that one synchronized pointer serves
+all five read sides. The core side takes an entry from all five buffers at
+once, when the synchronized pointer shows one, so entries of one rx edge stay
+together. Separate synchronizers for the five could resolve one entry apart,
+and the read pointers loaded from them would then stay apart.
 
 The core side computes the lead (synchronized write pointer minus read
 pointer, modulo 8) of each buffer. A lead of 3 or more is an overrun: the
-link's overrun bit is set, and the read side resynchronizes. Resynchronizing
-loads every read pointer from its synchronized write pointer, so the backlog
+overrun bits are set, and the read side resynchronizes. Resynchronizing
+loads every read pointer from the synchronized write pointer, so the backlog
 is discarded and reading restarts with the next word written. It also happens
 in every core cycle in reset, and while the rx domain is in reset. This is how
-a buffer that fell behind (after a core reset or a paused core clock) catches
-up by itself.
+a buffer that fell behind after a core reset catches up by itself.
 
 The ring writer needs two core cycles per entry (two 32-bit SRAM writes), so
 the core clock must run at least twice the rx clock. At exactly 2:1 the lead
@@ -140,11 +142,12 @@ still written, so a skew of 3 early or late lands in the right slot. A skew of
 
 **Gaps and continuity.** A gap is any of: a core reset, an rx reset, an
 overrun or resynchronization, a link word with ``rx_valid`` low, or a link
-whose crossing ID does not step by +1 from its previous valid word (that
-link's ID-gap bit is set). The ring writer counts entries taken since the last
-gap (8 bits, saturating). The ring is contiguous when the count is at least
+whose crossing ID does not step by +1 per entry from its previous valid word
+(that link's ID-gap bit is set). The ring writer counts entries taken since
+the last gap (8 bits, saturating). The ring is contiguous when the count is at least
 L + 8, where L is the accept latency register (reset value 100, legal 16 to
-100). The ring writer also keeps a 3-bit gap counter, advanced at every gap.
+100). The ring writer signals every gap to the accept control, which keeps the
+event's gap flag (Window checks).
 
 **Parity.** The ring writer checks parity of each valid word and sets the
 link's parity bit on an error. The stored bit is checked again when the window
@@ -153,8 +156,11 @@ is read (see the header's parity flag).
 Accepts and the window
 ----------------------
 
-``l0_accept`` names crossing T by ``l0_bcid[11:0]``. It is expected while the
-newest crossing that link 0 has delivered is about T + L + 1.
+``l0_accept`` names crossing T by ``l0_bcid[11:0]``. At exactly 2:1 the accept
+of crossing T is expected while link 0's newest delivered word is T + L + 2.
+It is found by crossing ID from T + L to T + L + 4 and flagged misaligned
+otherwise. A faster core clock moves that range by up to one crossing
+earlier.
 
 **Service.** An accept is sampled at a core edge. It is served exactly when
 ``l0_busy`` is low at that edge, and ``l0_busy`` is then high from that edge
@@ -168,6 +174,10 @@ on. ``l0_busy`` is high while any of these hold:
   both queues
 - four events are in flight (served, and their trailer not yet written into
   the output FIFO)
+
+``l0_busy`` is registered. It changes at the edge after the one at which one
+of its conditions changes, except that a served accept raises it at its own
+edge.
 
 An accept sampled while ``l0_busy`` is high is lost. Lost accepts are counted
 (8 bits, saturating at 255) with the ``l0_bcid`` of the first one, and both
@@ -195,16 +205,16 @@ W + 2) is crossing T - 3 + j. The correlation unit reads all five history
 SRAMs in parallel, two words a crossing, so the window takes 2(W + 3) cycles
 (18 at W = 6). It starts within 8 cycles of the registered accept.
 
-**Ring deadline.** The accepted crossing arrived about L + 1 crossings before
+**Ring deadline.** The accepted crossing arrived about L + 2 crossings before
 its accept, and the ring holds 128. At L = 100 the oldest window crossing is
-overwritten 128 - 104 = 24 crossings (48 core cycles) after the accept, and
+overwritten 128 - 105 = 23 crossings (46 core cycles) after the accept, and
 the read is over by cycle 30.
 
 **Window checks.** While reading, the correlation unit compares the stored
 crossing ID of every word with the ID expected for its window crossing, and
 checks every stored parity bit. A mismatch sets the event's misaligned flag, a
-parity error its parity flag. A gap counted between the accept and the end of
-the window read sets the event's gap flag.
+parity error its parity flag. A gap counted at the serving edge or later, up
+to the end of the window read, sets the event's gap flag.
 
 Correlation
 -----------
@@ -321,7 +331,7 @@ The workload run prints ``FIGURE event_cycles N``: the mean number of core
 cycles between successive event trailers while events are queued back to
 back. The requirement is N <= 800. The window size is set, within 6 to 10, to
 the value that comes nearest 38,000 placed cells while the figure stays within
-800. At 80W cycles of fit, only W <= 9 can meet it.
+800. At 80W cycles of fit every legal W meets it (800 at W = 10).
 
 The first synthesis (``SYNTH_ARGS = -noabc``, macros counted as cells) gave
 these counts before scan and placement:
@@ -504,13 +514,15 @@ then fixed (RTL freeze and die area).
 RTL freeze and die area
 -----------------------
 
-The RTL is frozen at commit 35e2ad2, the last commit that changed ``rtl/``
-(the four-state reset check's edits). A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit message and
-in the design review.
+The RTL is frozen at commit dbb352a, which repaired the receive buffers'
+pointer crossing, the STATUS in-flight count and the gap flag (design review
+rows 44 to 46). A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit message and in the design
+review.
 
-The figures below come from the flow's synthesis of that RTL at W = 6 (run
-r04; ``build/flow/reports/.../synth_stat.txt`` and the database
+The outline was sized at the first freeze (commit 35e2ad2). The figures
+below come from the flow's synthesis of that RTL at W = 6 (run r04;
+``build/flow/reports/.../synth_stat.txt`` and the database
 ``1_synth.odb``):
 
 - 85,849 standard cells of 784,407 um2, of which 16,802 flip-flops, plus the
@@ -1039,13 +1051,14 @@ what only the routed design shows, as run r05's sign-off found it:
   gate area); the stage removes them from every clock net that it routes
   again, and the antenna repair after routing puts back what the new wire
   needs.
-- Clock slew. A far-sink or SRAM branch whose wire slews over 0.13 ns at
-  tt takes a clkbuf_16 at the centre of its loads (two over 1,500 um), and
-  the balancing delay cells in front of the branch buffer give back about
-  0.27 ns a repeater. Trunk and tree nets take no repeater, since each
-  adds a stage to every sink behind it; a ruled net over that slew is
-  reported and left on its base route (its slews at ss were at most
-  0.564 ns on run r15's base route, against 0.75 ns).
+- Clock slew. A side branch (far sinks or SRAM pins) whose wire slews over
+  0.13 ns at tt takes a clkbuf_16 at the centre of its loads (two over
+  1,500 um), and the balancing delay cells in front of the branch's
+  long-wire cell give back about 0.27 ns a repeater. Trunk and tree nets
+  take no repeater, since each adds a stage to every sink behind it; a
+  ruled net over that slew is reported and left on its base route (its
+  slews at ss were at most 0.564 ns on run r15's base route, against
+  0.75 ns).
 - Slew, capacitance and fanout: ``repair_design`` with 10% and 15%
   margins, first on the extraction, then on placement estimates for the
   buffers that the first pass made.
@@ -1143,7 +1156,7 @@ Main sizes and margins
 Quantity                           Value at W = 6                 Derivation
 ================================== ============================== ===========================================
 Window read                        18 cycles                      2 words a crossing, W + 3 crossings
-Ring deadline                      48 cycles after the accept     128 - 3 - (L + 1) crossings at L = 100
+Ring deadline                      46 cycles after the accept     128 - 3 - (L + 2) crossings at L = 100
 Window buffer                      2,700 bits                     25 x (W + 3) x 12
 Derandomizing slot                 77 of 128 words                2 + ceil(25W/2)
 Readout copy slot                  85 of 128 words                ceil(75(W + 3)/8)
