@@ -574,8 +574,10 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        over the slew fell to the plain reroute and no delay was given back.
        Run r20 needed no repeater (clock-pin slew 108.7 ps at tt).
      - breaks the flow
-     - The step takes nets driven by a side branch's cells
-       (``clk_side_NAME_N``, its repeaters, ``clk_end_NAME_N``) and gives
-       back delay from in front of ``clk_side_NAME_N``.
-     - run r21's ECO log
-     - see run r21
+     - The step is removed, and every clock net over the slew is routed
+       again on met3 and met4. Matched to the side-branch cells, it had put
+       a clkbuf_16 on 42 of run r21's side-branch nets (up to four on one
+       branch, whose long wires the tree stage already repeats) and taken
+       out 18 delay cells.
+     - runs r21 and r22, the ECO's log
+     - r22: no repeater, clock-pin slew see below

@@ -1051,14 +1051,12 @@ what only the routed design shows, as run r05's sign-off found it:
   gate area); the stage removes them from every clock net that it routes
   again, and the antenna repair after routing puts back what the new wire
   needs.
-- Clock slew. A side branch (far sinks or SRAM pins) whose wire slews over
-  0.13 ns at tt takes a clkbuf_16 at the centre of its loads (two over
-  1,500 um), and the balancing delay cells in front of the branch's
-  long-wire cell give back about 0.27 ns a repeater. Trunk and tree nets
-  take no repeater, since each adds a stage to every sink behind it; a
-  ruled net over that slew is reported and left on its base route (its
-  slews at ss were at most 0.564 ns on run r15's base route, against
-  0.75 ns).
+- Clock slew. A clock net whose wire slews over 0.13 ns at tt loses its
+  antenna diodes and is routed again on met3 and met4. No net takes a
+  repeater, since each adds a stage to every sink behind it, and the side
+  branches repeat their long wires at the tree stage. A ruled net over
+  that slew is reported and left on its base route (its slews at ss were
+  at most 0.564 ns on run r15's base route, against 0.75 ns).
 - Slew, capacitance and fanout: ``repair_design`` with 10% and 15%
   margins, first on the extraction, then on placement estimates for the
   buffers that the first pass made.

@@ -20,14 +20,10 @@
 #      trunk came 0.24 ns later at ss, which set the skew).
 #   2. Clock nets with a pin whose slew at the typical corner is over
 #      CLOCK_SLEW lose their antenna diodes and are routed again, but for
-#      the nets with a non-default rule, which are reported. Where such
-#      a net is a far-sink or SRAM branch, a clkbuf_16 goes at the centre of
-#      its loads (and more on the way if the wire is longer than
-#      REPEATER_SPACING), so that the long wire ends at one buffer input,
-#      and balancing delay cells in front of the branch give back the added
-#      delay. A long clock wire into a single SRAM clock pin is treated the
-#      same way, since that pin's small gate area breaks the antenna rule on
-#      met4 (run r05: clk_sram_hist0_clk1_net).
+#      the nets with a non-default rule, which are reported. A long clock
+#      wire into a single SRAM clock pin is treated the same way, since that
+#      pin's small gate area breaks the antenna rule on met4 (run r05:
+#      clk_sram_hist0_clk1_net).
 #   3. repair_design against the SDC's slew, capacitance and fanout limits,
 #      with margins, first on the extraction (for the routed wires), then
 #      on placement estimates (for the nets that the edits made).
@@ -58,9 +54,7 @@ set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 set ::CLOCK_REROUTE_SPAN 200.0
 set ::CLOCK_SLEW 0.13
-set ::REPEATER_SPACING 1500.0
 set ::SRAM_CLOCK_SPAN 300.0
-set ::REPEATER_DELAY 0.27
 set ::ECO_HOLD_MARGIN 0.15
 set ::trial [expr {[info exists ::env(ONYX_ECO_TRIAL)] && $::env(ONYX_ECO_TRIAL)}]
 
@@ -244,112 +238,11 @@ proc is_sram_clock {iterm} {
   return [expr {[[[$iterm getInst] getMaster] getType] eq "BLOCK"}]
 }
 
-set ::repeater_count 0
-proc add_repeater {net x y} {
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set name clk_eco_rep_[incr ::repeater_count]
-  while {[$::block findInst $name] ne "NULL"} {
-    set name clk_eco_rep_[incr ::repeater_count]
-  }
-  set inst [odb::dbInst_create $::block $master $name]
-  set output [odb::dbNet_create $::block ${name}_net]
-  $output setSigType CLOCK
-  foreach load [load_iterms $net 1] {
-    move_pin $load $output
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $output
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
-  return $output
-}
-
-proc repeat_net {net reason} {
-  remove_diodes $net
-  lappend ::reroute $net
-  set driver [$net getFirstOutput]
-  set loads [load_iterms $net 1]
-  if {$driver eq "NULL" || [llength $loads] == 0} {
-    return 0
-  }
-  lassign [$driver getAvgXY] found dx dy
-  set sx 0.0
-  set sy 0.0
-  foreach load $loads {
-    lassign [$load getAvgXY] found x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set cx [expr {$sx / [llength $loads]}]
-  set cy [expr {$sy / [llength $loads]}]
-  set distance [microns [expr {abs($cx - $dx) + abs($cy - $dy)}]]
-  if {$distance < 100.0} {
-    utl::warn FLW 974 "[$net getName]: $reason, but its loads sit within [format %.0f $distance] um of the driver; routed again without a repeater."
-    return 0
-  }
-  set steps [expr {int(ceil($distance / $::REPEATER_SPACING))}]
-  set outer [add_repeater $net [microns $cx] [microns $cy]]
-  for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
-    set fraction [expr {double($step) / $steps}]
-    add_repeater $net [microns [expr {$dx + ($cx - $dx) * $fraction}]] \
-                      [microns [expr {$dy + ($cy - $dy) * $fraction}]]
-  }
-  utl::info FLW 975 "[$net getName]: $reason; $steps repeaters over [format %.0f $distance] um to [llength $loads] loads."
-  return 1
-}
-
-# The balancing delay cell in front of a branch buffer, if there is one
-# that feeds nothing else.
-proc delay_in_front {inst} {
-  set input [[$inst findITerm A] getNet]
-  if {$input eq "NULL" || [llength [load_iterms $input 1]] != 1} {
-    return ""
-  }
-  set driver [$input getFirstOutput]
-  if {$driver eq "NULL" || ![string match clk_delay_* [[$driver getInst] getName]]} {
-    return ""
-  }
-  return [$driver getInst]
-}
-
-# A delay cell taken out: its loads go to its input net.
-proc remove_delay {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach load [$output getITerms] {
-    if {[$load getInst] ne $inst} {
-      move_pin $load $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  set ::reroute [lsearch -all -inline -not -exact $::reroute $output]
-  odb::dbNet_destroy $output
-  lappend ::reroute $input
-}
-
-# A side branch's first cell, for a net driven inside that branch: the
-# long-wire cell clk_side_NAME_N itself, its repeaters clk_side_NAME_N_rK
-# and its end cell clk_end_NAME_N (flow/cts.tcl, build_side). The root and
-# side inverters in front of several branches (clk_side_root_NAME,
-# clk_side_NAME, clk_side_NAME_sK) belong to no one branch. Returns "" for
-# every other cell.
-proc side_branch_first {name} {
-  if {[regexp {^clk_side_(\w+)_(\d+)(?:_r\d+)?$} $name -> branch index]
-      || [regexp {^clk_end_(\w+)_(\d+)$} $name -> branch index]} {
-    return clk_side_${branch}_$index
-  }
-  return ""
-}
-
-# Only far-sink and SRAM branches, the side branches, take repeaters: they
-# were padded with delay cells in front of their first cell to the latest
-# branch at the tree stage, so a repeater's delay is taken back from those
-# cells. The tree nets without a non-default rule
-# are routed again on met3 and met4 without their diodes, which adds no
-# stage; the nets with a rule keep their base route. (A first run
-# of this stage put repeaters on the trunk wires as well; the correlation
-# gate's three then made its 4,155 sinks 0.4 ns later and the skew 2.1 ns.)
-# The nets are chosen first and edited after, since the edits remove nets.
+# Clock nets over the slew are routed again on met3 and met4 without their
+# diodes, which adds no stage, and nets with a rule keep their base route.
+# No repeater is added: the side branches repeat their long wires at the
+# tree stage (flow/cts.tcl), and a repeater on a balanced branch only makes
+# its sinks later.
 set chosen {}
 foreach net [$::block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -373,62 +266,23 @@ foreach net [$::block getNets] {
   }
 }
 
-set repeated 0
-set delays_removed 0
 foreach entry $chosen {
   lassign $entry name reason
   set net [$::block findNet $name]
-  if {$net eq "NULL"} continue
-  set driver [$net getFirstOutput]
-  set first [expr {$driver eq "NULL" ? "" : [side_branch_first [[$driver getInst] getName]]}]
-  set branch [expr {$first ne "" && [$::block findInst $first] ne "NULL"}]
-  if {!$branch && [is_ruled $net]} {
+  if {[is_ruled $net]} {
     lappend ::ruled_kept [$net getName]
     utl::info FLW 1032 "[$net getName]: $reason, but it carries a non-default rule; kept on its base route with its diodes."
     continue
   }
-  if {!$branch} {
-    remove_diodes $net
-    lappend ::reroute $net
-    utl::info FLW 984 "[$net getName]: $reason; routed again on met3 and met4 without its diodes."
-    continue
-  }
-  # The delay cells in front of the branch's first cell, nearest first,
-  # with their own delay at ss on the extracted wires.
-  set buffer [$::block findInst $first]
-  set cells {}
-  set cell $buffer
-  while {[set cell [delay_in_front $cell]] ne ""} {
-    set own [expr {[get_property [get_pins [$cell getName]/X] arrival_max_rise]
-                   - [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
-    lappend cells [list $cell $own]
-  }
-  set count $::repeater_count
-  if {![repeat_net $net $reason]} continue
-  incr repeated
-  # Each repeater adds about REPEATER_DELAY net of the shorter wires (run
-  # r06, first attempt: two repeaters made SRAM clock pins 0.54 ns later).
-  # A delay cell goes while at least half of its own delay is still owed.
-  set owed [expr {($::repeater_count - $count) * $::REPEATER_DELAY}]
-  set taken 0.0
-  foreach cell_entry $cells {
-    lassign $cell_entry cell own
-    if {$own / 2 > $owed} break
-    remove_delay $cell
-    incr delays_removed
-    set owed [expr {$owed - $own}]
-    set taken [expr {$taken + $own}]
-  }
-  utl::info FLW 985 [format "%s: %d repeaters, %.3f ns of delay cells taken out in front of %s." \
-    [$net getName] [expr {$::repeater_count - $count}] $taken [$buffer getName]]
+  lappend ::reroute $net
+  utl::info FLW 984 "[$net getName]: $reason; routed again on met3 and met4 without its diodes."
 }
-utl::info FLW 986 "$delays_removed balancing delay cells removed in front of repeated branches."
 utl::info FLW 1033 "[llength [lsort -unique $::ruled_kept]] clock nets with a non-default rule kept on their base route."
 set ::reroute [lsort -unique $::reroute]
 foreach net $::reroute {
   remove_diodes $net
 }
-utl::info FLW 976 "$repeated clock nets repeated with $::repeater_count clkbuf_16; $::diodes_removed antenna diodes removed from the clock nets that are routed again."
+utl::info FLW 976 "$::diodes_removed antenna diodes removed from the clock nets that are routed again."
 
 # 3. SLEW, CAPACITANCE AND FANOUT, ON THE EXTRACTION
 # The misses of the routed wires are repaired while the extraction stands
