@@ -53,12 +53,11 @@ reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell m
 # CROSSINGS
 # The receive buffers and the readout port are dual-clock FIFOs whose
 # pointers cross in Gray code through two-stage synchronizers (Onyx-CLU
-# design plan, Memories; Clocks, resets and modes). Synthesis merges the top
-# bit of each rx write pointer with the top bit of its Gray copy, so both
-# names launch into the synchronizers.
+# design plan, Memories; Clocks, resets and modes). The five rx write
+# pointers are one value, and link 0's Gray copy alone crosses.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_readout.read_gray", "u_readout.write_gray", "u_rx*.write_gray", "u_rx*.write_pointer"]
+from = ["u_readout.read_gray", "u_readout.write_gray", "u_rx0.write_gray"]
 reason = "Gray-coded FIFO pointers into two-stage synchronizers"
 
 [[crossing]]
