@@ -580,4 +580,5 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        branch, whose long wires the tree stage already repeats) and taken
        out 18 delay cells.
      - runs r21 and r22, the ECO's log
-     - r22: no repeater, clock-pin slew see below
+     - r22's ECO added no repeater; its clock-pin slew was 153 ps at tt
+       against 150 ps on 8 pins (r20: 108.7 ps), not analysed

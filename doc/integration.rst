@@ -23,6 +23,14 @@ Releases 1.2 (run r17, SIGNOFF PASS) and 1.1 (run r14, failed on one clock
 slew pin) had another core clock tree; the port positions, outline, pins
 and macro positions are the same in all three.
 
+Release 1.3 carries the RTL of commit 35e2ad2, which has three faults that
+the RTL frozen at commit dbb352a repairs (design review rows 44 to 46): its
+five receive buffers can resynchronize one entry apart, STATUS shows an
+event in flight one edge late, and the gap flag can miss gaps. The
+interface notes describe the repaired behaviour. The first layout of
+dbb352a, run r22, ended SIGNOFF FAIL on one routed net (README, Status),
+so the figures below are still release 1.3's.
+
 Placement in the chip
 ---------------------
 

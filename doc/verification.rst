@@ -48,7 +48,7 @@ All figures are from ``signoff run`` at W = 6.
 =================================== ============== ===========================
 Check                               Result         Bar
 =================================== ============== ===========================
-bench, twelve runs                  pass, 2.6 s    all pass, under 40 s
+bench, twelve runs                  pass (r22)     all pass, under 40 s
 event_cycles                        480            at most 800
 line coverage                       99.7%          90%
 branch coverage                     99.2%          90%

@@ -63,7 +63,11 @@ column, on r17's synthesis and 8 threads, and u1 to u4 tree stages with
 other last trunk stages on copies of r17's placement, on 8 threads
 (stopped after the branch balance); none was committed. r19 is the clean
 run of 3e7723a, stopped in routing, and r20 the clean run of 6d587ad
-(release 1.3), routing and ECO on 14 threads each.
+(release 1.3), routing and ECO on 14 threads each. r21 is ``make signoff
+JOBS=14`` in a fresh clone of dbb352a (the new RTL freeze), stopped in its
+ECO, and r22 ``make signoff`` again in the same clone at 2ec8428, which
+reused r21's base stages by their stamps and ran the ECO, then at 800dc3f
+for sign-off (SIGNOFF FAIL, not a release).
 
 Releases, each built by ``make signoff JOBS=14`` in a fresh clone checked
 out at its commit:
@@ -80,7 +84,7 @@ Release Commit  Run   Verdict and open items
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g, h, t0, t13, t17 and fp1 its estimates with the built tree
-(setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b, r17 and r20 they are sign-off's, in func mode on its own
+(setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b, r17, r20 and r22 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
@@ -172,4 +176,6 @@ u3    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a 
 u4    n/c     6     clock tree         n/r      n/r      n/r      not run   n/a   5.728            ``r19_trials.rst``
 r19   3e7723a 6     detailed route     n/r      n/r      n/r      0         0     5.728            ``r20_clean.rst``
 r20   6d587ad 6     GDS (ECO)          +1.36    0        +0.15    0 / n/r   0     5.728            ``r20_clean.rst``
+r21   dbb352a 6     ECO (stopped)      n/r      n/r      n/r      0         0     5.728            ``r22_freeze.rst``
+r22   800dc3f 6     GDS (ECO)          -2.60    -14.78   +0.15    0 / n/r   0     5.728            ``r22_freeze.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

@@ -8,7 +8,7 @@ update, finds 3x3 clusters and sends 64-bit cluster records to the readout
 serializer. It is one flat sky130hd hard block with eight SRAM macros, timed
 at 80 MHz at ss_100C_1v60 with hold at ff_n40C_1v95.
 
-![routed layout, run r20 (clean run of commit 6d587ad)](runs/images/r20_routed.png)
+![routed layout, run r20 (release 1.3, clean run of commit 6d587ad)](runs/images/r20_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with the tests that cover them
@@ -17,74 +17,69 @@ The integration notes for the chip are in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.3 is the layout of commit 6d587ad, built in run r20, and the
-block is not signed off against its specification: the core clock's
-insertion misses its window.** Its layout is that of run r20 (`runs/r20_clean.rst`),
-the clean run of commit 6d587ad: one `make signoff JOBS=14` from a fresh
-clone with an empty build folder and an empty HOME, every stage built by
-make from committed files, 2 h 45 min to sign-off's verdict and 3 h 14 min
-in all; `make signoff` exited 0 (own checks: 10 of 11 pass, clock_insertion
-open as `signoff/pending` says; all six hand-off views read back). Sign-off
-ended **SIGNOFF PASS** with 28 checks passed (not applicable: lock,
-frozen, rebuilt, levels, faults, record). Release 1.3 changes no
-RTL, constraint or flow script against 6d587ad, only `signoff/pending`,
-the run records and the documents, so `make signoff` at 6d587ad or at any
-later commit that changes only those builds r20's layout again. No `signoff run --release` was made, since the clock
-insertion target stays open.
+**Release 1.3 (the layout of commit 6d587ad, run r20) is still the latest
+release, and the block is not signed off against its specification.** Its
+RTL (commit 35e2ad2) has three faults that the RTL frozen at commit dbb352a
+repairs, each with a test that fails on 35e2ad2 and passes on dbb352a
+(design review rows 44 to 46): the five receive buffers now share one
+synchronized write pointer (`make pointer-skew`), STATUS counts an event in
+flight from its serving edge, and the event's gap flag holds every gap from
+the serving edge to the end of the window read (bench run `edges`). Commit
+2ec8428 removes the ECO's clock-branch repeater step, whose driver names
+had matched nothing since the side branches were rebuilt and which, once
+matched, put a clkbuf_16 on 42 side-branch nets (row 47).
 
-To build a release from a fresh clone:
+The first layout of dbb352a did not pass sign-off (`runs/r22_freeze.rst`).
+Run r21, `make signoff JOBS=14` in a fresh clone with an empty build folder
+and an empty HOME, ran the base flow from synthesis to the routed database
+and was stopped in its ECO when the repeater step showed what it did. Run
+r22 is `make signoff` again in the same clone at 2ec8428, which reused every
+base stage by the MD5 sums of its inputs and ran the ECO, and then at
+800dc3f, whose only change to the build mends a crossing name in the
+sign-off configuration that no longer matched. Sign-off ended **SIGNOFF FAIL** on three
+checks (electrical, slack and clocks, each on a few pins), so r22 is not
+a release.
+
+To build release 1.3 from a fresh clone:
 
     git clone <repository> onyx && cd onyx
     git checkout 6d587ad    # release 1.3 (run r20); 5c12a6a for release 1.2 (run r17)
     make signoff JOBS=14
 
-Run r20 is the first routed and signed-off build of the core clock
-rebuilt from the stage budget (`doc/plan.rst`, Clock trunk and Stage
-budget): single clkinv_16 trunk stages and hubs, trees cut for fewer
-levels, and side branches from the root. Its core sinks arrive at 3.366 to
-3.911 ns at ss with sign-off's extraction (r17: 4.527 to 5.029 ns), skew
-0.545 ns, against the 3.0 to 3.8 ns window; at the tree stage they were 3.488
-to 3.809 ns (placement estimate). Its first try, run r19 at commit
-3e7723a, stopped in routing: the clock routing rule on 53 side-branch
-nets crowded the south macro row's edge, the global router took an hour
-removing rules, and the antenna repair then stopped with `GRT-0183`.
-Commit 6d587ad keeps the rule on the trunk nets only (design review row
-43).
-
-Moving both macro rows 284 um east against the bus column, to bring the
-correlation unit nearer the `core_clk` pin, was budgeted, reviewed and
-tried at the tree stage (trial fp1, `runs/r19_trials.rst`). The placer
-left the correlation unit where it was, and the sinks came to 3.620 to
-3.962 ns, later than on the current rows, so the rows stay. Four tree
-stages with other last trunk stages (u1 to u4) gained at most 0.066 ns
-and were not committed.
+`make signoff` at the current commit builds run r22's layout of the new
+RTL.
 
 What stays open:
 
-- Core clock insertion 3.366 to 3.911 ns at ss against 3.0 to 3.8 ns (run r20;
-  own check clock_insertion, the only row in `signoff/pending`). The
-  fewest stages at their measured delays put the latest sink at 3.07 to
-  3.34 ns (`doc/plan.rst`, Stage budget). Two things set the latest
-  sinks of the built tree. The port-0 clock pins of `u_hist1` and
-  `u_hist0` (3.911 and 3.875 ns) hang on side branches from the root
-  whose long wires lost the routing rule in 6d587ad; they came 0.28 to
-  0.39 ns later than at the tree stage. The correlation branch (3.906 ns)
-  has its far-west hub 2.5 mm from the root while its stages are counted
-  for the 2.1 mm to the centre of its sinks, and the polarity ties the
-  trunk's stage count to the leaf cell. Even with SIGNOFF PASS the block
-  is not signed off against its specification while this row stands.
-- About 38,000 placed cells: 105,267 placed (the plan's estimate is
+- Run r22's sign-off failures, now rows of `signoff/pending`: func setup
+  -2.600 ns at ss on six pedestal registers, whose path from the accept
+  count through the quasi-static write check runs through a chain of 28
+  wire buffers that the ECO's func timing round put on one routed net;
+  the slew of that net's last buffer (1.293 ns against 0.75 ns); and
+  clock-pin slew 153 ps at tt against 150 ps on 8 pins. Mending them
+  needs a scripted ECO stage on r22's routed database and a sign-off run
+  again.
+- Core clock insertion and skew. Release 1.3 (run r20): 3.366 to 3.911 ns
+  at ss against 3.0 to 3.8 ns, skew 0.545 ns against 0.6 ns. Run r22:
+  3.420 to 4.137 ns and 0.716 ns (own checks clock_insertion and
+  clock_skew, both in `signoff/pending`). In r22 the latest sinks are the
+  two clock pins of `u_hist0` on side branches from the root (4.137 and
+  4.073 ns), and the correlation branch alone spreads 3.420 to 4.097 ns.
+  What moved them from r20 to r22 is not established: the placement
+  differs with the new RTL, the tree stage came 0.08 ns later (3.546 to
+  3.893 ns on the placement estimate), and the ECO routed the ruled trunk
+  nets anew in six rounds. The fewest stages at their measured delays put
+  the latest sink at 3.07 to 3.34 ns (`doc/plan.rst`, Stage budget).
+- About 38,000 placed cells: 105,267 placed in r20 (the plan's estimate is
   corrected to the measured count).
 
 Two builds of one commit give the same databases through the base flow
 (runs r15, r16 and r17, `make stage-sums`). The ECO's first stage differs
 from build to build: its detailed route on the routed database does not
-repeat at 14 threads. Run r17r, the ECO of r17 again from the same base
-database, ended SIGNOFF PASS like r17, and across r17, r17r and a clean
-build of 5c12a6a with the same scripts (not kept in `runs/`) func setup
-at ss lay between +1.064 and +1.111 ns, worst hold between +0.139 and
-+0.148 ns, the insertion range moved by at most 0.005 ns and skew by
-0.002 ns.
+repeat at 14 threads. Across r17, r17r (r17's ECO again) and a clean build
+of 5c12a6a with the same scripts, func setup at ss lay between +1.064 and
++1.111 ns, worst hold between +0.139 and +0.148 ns, the insertion range
+moved by at most 0.005 ns and skew by 0.002 ns. r22 was built once.
 
 Release 1.2 (commit 5c12a6a) was the layout of run r17 (SIGNOFF PASS, 28
 passed, insertion 4.527 to 5.029 ns). Release 1.1 (commit 9e611dc) was
@@ -95,8 +90,10 @@ either.
 Every figure below names the run and commit behind it. Figures on SRAM
 paths rest on the typical-only SRAM views, so they are estimates.
 
-The RTL is frozen at commit 35e2ad2 (`doc/plan.rst`, RTL freeze and die
-area), and the outline is fixed with it.
+The RTL is frozen at commit dbb352a (`doc/plan.rst`, RTL freeze and die
+area). The outline was fixed at the first freeze (35e2ad2) and stays. The
+table below is release 1.3's (run r20, RTL of 35e2ad2) unless a row names
+another run.
 
 | Target (specification) | Measured | Run, commit |
 | --- | --- | --- |
@@ -138,10 +135,13 @@ does not pass stand in `signoff/pending`.
 ## Running
 
     make ci           # what CI runs: model self-test, bench and mutants,
-                      # coverage and four-state check, beside the flow
-                      # through global placement with scan stitching, early
-                      # sign-off and floorplan check (16 to 21 min)
+                      # coverage, four-state and pointer-skew checks,
+                      # beside the flow through global placement with scan
+                      # stitching, early sign-off and floorplan check
+                      # (16 to 31 min)
     make bench        # the twelve testbench runs through signoff
+    make pointer-skew # one link's Gray write pointer late at the core
+                      # across four core-reset releases (Icarus)
     make flow-place   # synthesis through detailed placement in build/flow
     make flow-cts     # the clock trees, then flow/shift_hold.tcl (shift-mode
                       # clock balance and hold repair)
@@ -164,20 +164,19 @@ does not pass stand in `signoff/pending`.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 CI runs its function checks and its flow side by side. Its last rehearsal
-on a clean clone with an empty HOME, at commit 6d587ad, passed in 1,237 s
-(21 minutes, over the 20-minute aim) beside the own checks and views of
-run r20. Earlier rehearsals: 1,165 s at commit 07651ef beside a sign-off
-run and two tree-stage trials, 943 s at commit 9517430 on an
-otherwise idle machine, 951 s at commit ca31390, 1,116 s at commit 9e611dc, 965 s at commit 988aa9c,
-1,028 s at ee27bfa, 948 s on an otherwise idle machine at bc1877c. Build output goes to
+on a clean clone with an empty HOME, at commit 2ec8428, passed 8 steps in
+1,866 s (31 minutes) at `nice 19` beside run r22's ECO. Earlier
+rehearsals: 1,237 s at commit 6d587ad beside run r20's own checks, 1,165 s
+at commit 07651ef beside a sign-off run and two tree-stage trials, 943 s at
+commit 9517430 on an otherwise idle machine. Build output goes to
 `build/`, which may be a link to a cache folder.
 
-These commands were tried as a new user would for release 1.3: `make
-signoff` in one fresh clone with an empty HOME (run r20), and `make
-clock-report` and `make flow-image` in the same clone once sign-off had
-ended; each ran as described, and `make clock-report` exits non-zero
-since the insertion window is missed. `.ci/run` ran in another fresh
-clone of 6d587ad (below).
+For release 1.4, `make signoff` ran in one fresh clone with an empty HOME
+(runs r21 and r22, the clone moved forward between them as
+`runs/r22_freeze.rst` says), and `make clock-report` and `make
+flow-image` in the same clone beside sign-off; each ran as described, and
+`make clock-report` exits non-zero since the insertion window and the skew
+limit are missed. `.ci/run` ran in another fresh clone of 2ec8428.
 
 `make signoff` passes only if sign-off ends in SIGNOFF PASS or SIGNOFF OPEN
 (every failing item listed in `signoff/pending`) and every own check passes
