@@ -121,19 +121,25 @@ shift  setup +6.942 setup +9.430 setup +10.661
        hold +0.436  hold +0.242  hold +0.150
 ====== ============ ============ ============
 
-Every other check that had reported when this record was written passed:
-design, bench (18 items), size, coverage, structure, equiv, antenna,
-crossings, gatesim (24 of 24), placement, mutants, power, grid,
-parasitics, corners, macros, ir, rtl, exceptions, sdc, constrained,
-routing and lvs; lock, frozen and rebuilt are not applicable in the clone.
-The drc check had run for over 50 minutes and not yet reported.
+Every other check passed: design, bench (18 items), size, coverage,
+structure, equiv, antenna, crossings, gatesim (24 of 24), placement,
+mutants, power, grid, parasitics, corners, macros, ir, rtl, exceptions,
+sdc, constrained, routing, lvs, drc (3,998 s; density not checked, SRAMs
+as black boxes) and goals. It ended at 12:59 UTC::
+
+    SIGNOFF FAIL onyx_clu (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Recorded figures (``runs/signoff.csv``, which the run wrote): event time
+480 cycles, 75,928 synthesized cells, cell area 1.107 mm2, wire 5.40 m,
+power 141.5 mW on the workload (an estimate), setup slack -2.600 ns, hold
+slack +0.150 ns.
 
 Own checks and views
 --------------------
 
 ``make signoff`` runs the own checks and the hand-off views after
-sign-off in the same clone. They had not run when this record was written,
-so their results are not recorded here; the clock report above, run by
+sign-off in the same clone. They were still running when this record was
+written, so their results are not recorded here; the clock report above, run by
 hand beside sign-off, is the clock part of the own checks
 (clock_insertion and clock_skew fail, clock_tree, gated_share and
 gate_enable pass). ``make pointer-skew`` and the bench run ``edges`` passed
@@ -243,4 +249,5 @@ Not checked here: the cause of the later and wider clock arrivals of r22
 against r20 (no stage-by-stage comparison of the latest paths was made);
 the effect of r21's repeaters on the arrivals (r21 was stopped before its
 ECO wrote a database); the repeatability of r22's ECO (built once); the
-first sign-off of r22 beyond its first 14 checks.
+first sign-off of r22 beyond its first 14 checks; r22's own checks and
+hand-off views, which ran after this record.
