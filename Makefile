@@ -103,7 +103,8 @@ stage-sums:
 	@for f in $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.odb \
 	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb \
-	  $(ECO_RESULTS)/6_0_eco_timing.odb $(ECO_RESULTS)/6_0_eco_timing2.odb $(ECO_RESULTS)/6_1_fill.odb \
+	  $(ECO_RESULTS)/6_0_eco_timing.odb $(ECO_RESULTS)/6_0_eco_timing2.odb $(ECO_RESULTS)/6_0_eco_mend.odb \
+	  $(ECO_RESULTS)/6_1_fill.odb \
 	  $(ECO_RESULTS)/6_final.odb; do \
 	  if [ -f $$f ]; then md5sum $$f | sed 's| .*/| |'; else echo "missing $$(basename $$f)"; exit 1; fi; \
 	done

@@ -1,6 +1,6 @@
 # ECO: ANTENNAS AND FILL
-# Run by flow.mk after flow/eco_timing.tcl, in a session of its own, on the routed
-# ECO database (the last timing round's, ONYX_FINISH_IN of the eco variant). Rerouted nets can break
+# Run by flow.mk after flow/eco_mend.tcl, in a session of its own, on its
+# routed database (ONYX_FINISH_IN of the eco variant). Rerouted nets can break
 # antenna rules again, and the ECO removed the diodes of the clock nets
 # that it routed anew, so antennas are checked and repaired with a detailed
 # route after each repair, as the flow's own routing stage does; then fill

@@ -87,7 +87,7 @@ flow-final: flow-cts
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # ECO ON THE ROUTED DATABASE
-# Three stages, each in a session of its own, on the eco variant:
+# Five stages, each in a session of its own, on the eco variant:
 #   flow/eco.tcl mends the routed base database (clock layers and slew, the
 #     SDC's electrical limits, setup and hold on placement estimates) and
 #     routes it again: 6_0_eco.odb;
@@ -96,6 +96,10 @@ flow-final: flow-cts
 #     on those extractions, leaving the clock nets alone, and routes again:
 #     6_0_eco_timing.odb; a second round does the same in shift mode on
 #     the extraction of that result: 6_0_eco_timing2.odb;
+#   flow/eco_mend.tcl, on the extraction of that result, undoes chains of
+#     buffers that the timing rounds strung in one place and moves clock
+#     leaf drivers whose register pins slew over the limit to the centre of
+#     their loads, and routes again: 6_0_eco_mend.odb;
 #   flow/eco_finish.tcl repairs antennas and fills: 6_1_fill.odb; the
 #     flow's final report and GDS steps then make its 6_final.odb and
 #     6_final.gds, which sign-off reads.
@@ -138,11 +142,18 @@ flow-eco: flow-final
 	     ONYX_ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef'
 	$(call eco_timing_round,6_0_eco,6_0_eco_timing,func)
 	$(call eco_timing_round,6_0_eco_timing,6_0_eco_timing2,shift)
+	flow/stage.sh $(ECO_RESULTS)/6_0_eco_mend.md5 $(ECO_RESULTS)/6_0_eco_mend.odb \
+	  $(ECO_RESULTS)/6_0_eco_timing2.odb flow/eco_extract.tcl flow/eco_mend.tcl $(ECO_COMMON) -- \
+	  '$(call eco_extract,6_0_eco_timing2,slow,max) & slow=$$!; $(call eco_extract,6_0_eco_timing2,typ,nom) & typ=$$!; \
+	   $(call eco_extract,6_0_eco_timing2,fast,min) & fast=$$!; \
+	   wait $$slow && wait $$typ && wait $$fast && \
+	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_0_eco_mend $(ECO_CORNERS) \
+	     ONYX_MEND_IN=6_0_eco_timing2 ONYX_MEND_OUT=6_0_eco_mend'
 	flow/stage.sh $(ECO_RESULTS)/6_final.md5 $(ECO_RESULTS)/6_final.gds \
-	  $(ECO_RESULTS)/6_0_eco_timing2.odb $(ECO_RESULTS)/6_1_fill.sdc flow/eco_finish.tcl $(ECO_COMMON) -- \
+	  $(ECO_RESULTS)/6_0_eco_mend.odb $(ECO_RESULTS)/6_1_fill.sdc flow/eco_finish.tcl $(ECO_COMMON) -- \
 	  'rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* && \
 	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish \
-	     ONYX_FINISH_IN=6_0_eco_timing2 && \
+	     ONYX_FINISH_IN=6_0_eco_mend && \
 	   test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	   $(ORFS_ECO) do-6_report do-gds'
 
