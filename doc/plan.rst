@@ -995,7 +995,9 @@ routes incrementally (``6_0_eco.odb``); from run r07 on,
 ``flow/eco_extract.tcl`` extracts that database once per corner and
 ``flow/eco_timing.tcl`` repairs slew, capacitance and hold on those
 extractions and routes again (``6_0_eco_timing.odb``);
-``flow/eco_finish.tcl`` repairs antennas and fills; and the flow's own
+``flow/eco_mend.tcl`` mends what the timing rounds left (below);
+``flow/eco_finish.tcl`` repairs antennas and fills; and
+the flow's own
 final-report and GDS steps write ``6_final.odb`` and ``6_final.gds`` of
 the ``eco`` variant, which sign-off reads. Each session runs only when the
 content of its inputs or its command changed (``flow/stage.sh``). It mends
@@ -1115,7 +1117,30 @@ is not found now stops the round. On the second timing round's database of run r
 round split 619 nets this way with no change of slack on the estimates,
 and left one data net of nine pins at 0.80 ns once routed and extracted. A
 fourth, shift round left one pin at 0.79 ns, the input of one of its own
-repeaters. Two faults of the router shape the sessions:
+repeaters.
+
+The lumped wire estimate stays on the net under its name whatever
+``repair_design`` puts in front of it, so a net whose estimated load no
+buffer drives within the limits takes one more buffer at its driver on
+every pass; the timing rounds can therefore leave a chain of buffers in
+one place (run r22: 29 within 42 um, 2.6 ns of setup lost at ss). A mend
+session (``flow/eco_mend.tcl``) runs on the extraction of the second
+round's result and routes incrementally (``6_0_eco_mend.odb``), before
+the finish:
+
+- A chain of three or more buffers, each driving only the next, within
+  100 um keeps its first buffer alone, sized to the smallest of buf_2 to
+  buf_8 that drives the chain's loads within 0.45 ns at ss on the wire
+  estimate.
+- A data net with a pin over 0.70 ns at ss on the extraction gets its
+  driver resized to the smallest stronger cell of its kind that brings
+  it within 0.70 ns (the net keeps its extracted wire); a net that no
+  size mends gets a buf_8 halfway to its loads.
+- A clock net with a register or SRAM clock pin over 0.14 ns at tt, and a
+  buffer or inverter for a driver, has its driver moved to the centre of
+  its loads (against sign-off's 150 ps at tt).
+
+Two faults of the router shape the sessions:
 
 - The detailed route after an antenna repair can break nets with a
   non-default rule that it was not asked to change (run r06: four clock
