@@ -17,7 +17,8 @@ and the SRAMs' LEF and Liberty and worked cases on run r17's placement
 database with a copy of the tree stage's cutting rules; row 43 is a
 fault that run r19 found. Rows 44 to 47 are faults of the RTL frozen at
 35e2ad2 and of the ECO script, each shown against the plan and the
-interface notes by a simulation or by reading the script. Rows 15 to 26 are findings against a budget that was not yet built, so
+interface notes by a simulation or by reading the script, and row 48 a
+fault of the ECO script that run r22's sign-off found. Rows 15 to 26 are findings against a budget that was not yet built, so
 their fix and status say what is planned and what has run. The status column says what the named test
 or run showed on the design at W = 6, with the bench and mutation runs of
 ``signoff run --only lock,design,bench,mutants``.
@@ -581,4 +582,24 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        out 18 delay cells.
      - runs r21 and r22, the ECO's log
      - r22's ECO added no repeater; its clock-pin slew was 153 ps at tt
-       against 150 ps on 8 pins (r20: 108.7 ps), not analysed
+       against 150 ps on 8 pins of one fit leaf, whose wire the ECO had
+       doubled (row 48)
+   * - 48
+     - The ECO's timing round gives a changed net one lumped wire load
+       (``set_load``), which stays on the net whatever ``repair_design``
+       puts in front of it. In run r22 the func round strung 29 buffers
+       within 42 um in front of one ``u_config`` net: setup -2.600 ns at
+       ss on six pedestal registers, and 1.293 ns of slew at its loads.
+       The same layout left two data nets over the slew limit once routed,
+       and one fit leaf's 20 clock pins at 153 ps at tt.
+     - breaks sign-off
+     - A mend session after the timing rounds (``flow/eco_mend.tcl``)
+       keeps the first buffer of such a chain alone, sizes the driver of a
+       data net over 0.70 ns on the extraction, and moves a clock leaf
+       driver whose register pins slew over 0.14 ns at tt to the centre of
+       its loads. The timing round's estimate is unchanged, so the chains
+       still form and are undone afterwards.
+     - run r23, the mend stage's log and sign-off
+     - on run r22's timing rounds, the stage removed 29 buffers, resized two
+       drivers and moved one leaf driver; sign-off passed (setup +0.735 ns
+       at ss, no slew miss, clock-pin slew 139.1 ps at tt)

@@ -14,22 +14,21 @@ Each copy passes the bus on to the copy south of it. The function, the
 floorplan and the clock trunk are in the design plan, and the ports and
 registers in the interface notes (*Onyx-CLU interface*).
 
-The block is not signed off against its specification: the core clock's
-insertion misses its window (`Open items`_). Release 1.3 is the layout of
-run r20, the clean run (one ``make signoff`` from a fresh clone of commit
-6d587ad), whose sign-off ended SIGNOFF PASS with 28 checks passed. Figures
-that rest on the typical-only SRAM models are marked as estimates.
-Releases 1.2 (run r17, SIGNOFF PASS) and 1.1 (run r14, failed on one clock
-slew pin) had another core clock tree; the port positions, outline, pins
-and macro positions are the same in all three.
+The block is not signed off against its whole specification: the core
+clock's insertion and skew miss their targets (`Open items`_). Release 1.4
+is the layout of run r23 (commit 3744dba), whose sign-off ended SIGNOFF
+PASS with 28 checks passed; it was built in stages in one clone (runs r21
+to r23, README, Status). Figures that rest on the typical-only SRAM models
+are marked as estimates. Releases 1.3 (run r20), 1.2 (run r17), both
+SIGNOFF PASS, and 1.1 (run r14, failed on one clock slew pin) had other
+layouts; the port positions, outline, pins and macro positions are the
+same in all four.
 
-Release 1.3 carries the RTL of commit 35e2ad2, which has three faults that
-the RTL frozen at commit dbb352a repairs (design review rows 44 to 46): its
-five receive buffers can resynchronize one entry apart, STATUS shows an
-event in flight one edge late, and the gap flag can miss gaps. The
-interface notes describe the repaired behaviour. The first layout of
-dbb352a, run r22, ended SIGNOFF FAIL on one routed net (README, Status),
-so the figures below are still release 1.3's.
+Release 1.4 carries the RTL frozen at commit dbb352a, which repairs three
+faults of release 1.3's RTL (commit 35e2ad2; design review rows 44 to
+46): its five receive buffers could resynchronize one entry apart, STATUS
+showed an event in flight one edge late, and the gap flag could miss gaps.
+The interface notes describe the repaired behaviour.
 
 Placement in the chip
 ---------------------
@@ -49,7 +48,7 @@ Pins
 ----
 
 ``flow/floorplan.py`` places the pins from the port names on the fixed
-outline. The positions below are those of the layout of runs r05 to r20, in
+outline. The positions below are those of the layout of runs r05 to r23, in
 um from the south-west die corner. The pin pitch on the west and east edges
 follows the met3 tracks, and the bus pins follow the tracks of their layer.
 
@@ -149,7 +148,7 @@ at every sink (flip-flop and SRAM clock pins) after the ``core_clk`` pin, from
 ``scripts/clock_report.py`` with sign-off's extraction at each corner. It
 reads the typical SRAM model at all three corners for the SRAM clock pins.
 
-.. list-table:: Core clock at its sinks, run r20
+.. list-table:: Core clock at its sinks, run r23
    :header-rows: 1
    :widths: 20 25 15 40
 
@@ -158,22 +157,22 @@ reads the typical SRAM model at all three corners for the SRAM clock pins.
      - Skew (ns)
      - Target
    * - ss_100C_1v60
-     - 3.366 to 3.911
-     - 0.545
-     - 3.0 to 3.8 ns (not met), skew 0.6 ns (met)
+     - 3.420 to 4.137
+     - 0.716
+     - 3.0 to 3.8 ns (not met), skew 0.6 ns (not met)
    * - tt_025C_1v80
-     - 1.850 to 2.216
-     - 0.367
+     - 1.840 to 2.318
+     - 0.478
      -
    * - ff_n40C_1v95
-     - 1.218 to 1.473
-     - 0.255
+     - 1.207 to 1.542
+     - 0.335
      -
 
-The Liberty views of run r20 give the insertion of each clock at ss (views
-without OCV derate, on the views' own max extraction): ``core_clk`` 3.138 to
-3.659 ns, ``rx_clk`` 1.982 to 2.100 ns, ``ro_clk`` 1.440 to 2.643 ns, and
-``core_clk`` 1.139 to 1.382 ns at ff. The table above is the clock report's,
+The Liberty views of run r23 give the insertion of each clock at ss (views
+without OCV derate, on the views' own max extraction): ``core_clk`` 3.099 to
+3.785 ns, ``rx_clk`` 1.998 to 2.095 ns, ``ro_clk`` 1.413 to 2.548 ns, and
+``core_clk`` 1.100 to 1.419 ns at ff. The table above is the clock report's,
 with sign-off's extraction and the 5% late derate, so it reads later.
 
 The chip's tree must treat each ``core_clk`` pin as a sink whose registers are
@@ -196,7 +195,7 @@ Trigger-primitive bus
 ``tp_out`` at a core edge equals ``tp_in`` as sampled two core edges
 earlier. Stage 1 sits under the north pins and stage 2 above the south pins,
 both on ungated branches of the core clock, with no reset. The output is
-undefined until two edges after ``tp_in`` is driven. Run r20's layout passes
+undefined until two edges after ``tp_in`` is driven. Run r23's layout passes
 the project's bus check (each bit passes exactly two ungated ``core_clk``
 flops).
 
@@ -319,16 +318,16 @@ strap ends with 5 mW for each SRAM macro. This is the specification's limit
 and stands in the locked limits of the block. The chip's drop up to the
 strap ends adds to it, so the chip's budget must leave this 3% to the block.
 
-.. list-table:: Static drop and power, run r20
+.. list-table:: Static drop and power, run r23
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - Worst static drop, each rail
-     - 0.316% (5.693 mV), against 3%
+     - 0.313% (5.63 mV) on VDD and 0.319% (5.74 mV) on VSS, against 3%
    * - Power on the bench workload
-     - 139.5 mW, an estimate (the SRAMs count only what their Liberty
+     - 141.5 mW, an estimate (the SRAMs count only what their Liberty
        states, and the activity comes from a run without cell delays)
 
 Resets
@@ -389,10 +388,10 @@ Scan
 The block has full scan with eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, stitched by placement. A lockup latch
 (sky130_fd_sc_hd__dlxtn_1) sits wherever a chain changes clock domain. The
-flow stitches the chains on each placement. Runs r04 to r20 gave the same
-chain lengths, lockup latches and domain order:
+flow stitches the chains on each placement. Run r21's placement (the RTL
+of dbb352a, release 1.4) gave:
 
-.. list-table:: Scan chains, run r20 (the same in runs r04 to r17)
+.. list-table:: Scan chains, run r21 (release 1.4)
    :header-rows: 1
    :widths: 10 15 15 60
 
@@ -401,27 +400,24 @@ chain lengths, lockup latches and domain order:
      - Lockup latches
      - Domains, in chain order
    * - 0
-     - 2,100
+     - 2,095
      - 1
      - rx, then core
-   * - 1, 2, 4, 5, 6
-     - 2,100 each
-     - 0
-     - core
-   * - 3
-     - 2,101
+   * - 1 to 6
+     - 2,095 each
      - 0
      - core
    * - 7
-     - 2,101
+     - 2,096
      - 1
      - core, then ro
 
-In all, 16,802 flops. The longest chain holds 2,101 flops.
+In all, 16,761 flops (release 1.3: 16,802, in chains of 2,100 and
+2,101). The longest chain holds 2,096 flops.
 
 **Shift.** ``scan_mode`` and ``scan_en`` are high and ``scan_clk`` runs at up
 to 25 MHz. All three root muxes then select ``scan_clk``, and ``scan_en``
-holds the three regional clock gates open through their test enable. Run r20's
+holds the three regional clock gates open through their test enable. Run r23's
 final netlist passes the shift simulation through all eight chains.
 
 **Capture.** Capture uses the functional clocks, one domain at a time:
@@ -495,11 +491,12 @@ all corners with twice the cell derate, and are estimates as well.
 Open items
 ----------
 
-These items of run r20's own checks are open (``signoff/pending`` and
+These items of run r23's own checks are open (``signoff/pending`` and
 the run's record). Its sign-off ended SIGNOFF PASS with 28 checks passed;
-the insertion window is the project's own check, not one of sign-off's.
+the insertion window and the skew limit are the project's own checks, not
+sign-off's.
 
-.. list-table:: Open items, run r20
+.. list-table:: Open items, run r23
    :header-rows: 1
    :widths: 22 40 16 22
 
@@ -508,22 +505,30 @@ the insertion window is the project's own check, not one of sign-off's.
      - Target
      - Bearing on the chip
    * - Core clock insertion
-     - 3.366 to 3.911 ns at ss (1.850 to 2.216 at tt, 1.218 to 1.473 at
-       ff). The latest sinks are the port-0 clock pins of ``u_hist1`` and
-       ``u_hist0`` and the correlation branch.
+     - 3.420 to 4.137 ns at ss (1.840 to 2.318 at tt, 1.207 to 1.542 at
+       ff). The latest sinks are the two clock pins of ``u_hist0`` and the
+       correlation branch.
      - 3.0 to 3.8 ns at ss
      - The chip's tree must match the measured figure (`Clocks`_).
+   * - Core clock skew
+     - 0.716 ns at ss (0.478 at tt, 0.335 at ff), from
+       ``u_correlation/dout_register[136]`` at 3.420 ns to ``u_hist0``'s
+       port-1 clock pin at 4.137 ns
+     - 0.6 ns at ss
+     - None outside the block: sign-off's slack check passes with the
+       skew as built, and the port registers lie within 0.210 ns of their
+       mean arrival (sign-off's clocks check).
    * - Cell count
-     - 105,267 placed cells with taps and diodes (77,637 synthesized)
+     - 102,444 placed cells with taps and diodes (75,928 synthesized)
      - about 38,000
      - None. The die is fixed.
 
-Skew stays within its limit in r20 (0.545 ns at ss against 0.6 ns, r17:
-0.503 ns), and no pin is over any slew or capacitance limit.
+No pin is over any slew or capacitance limit (worst clock-pin slew
+139.1 ps at tt against 150 ps).
 
 The other figures of the same sign-off, for reference:
 
-.. list-table:: Sign-off, run r20
+.. list-table:: Sign-off, run r23
    :header-rows: 1
    :widths: 30 23 23 24
 
@@ -532,30 +537,30 @@ The other figures of the same sign-off, for reference:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - func setup
-     - +1.363
-     - +3.282
-     - +4.120
+     - +0.735
+     - +2.976
+     - +3.893
    * - func hold
-     - +0.547
-     - +0.255
-     - +0.149
+     - +0.438
+     - +0.242
+     - +0.150
    * - shift setup
-     - +6.803
-     - +9.559
-     - +10.649
+     - +6.945
+     - +9.431
+     - +10.662
    * - shift hold
-     - +0.547
-     - +0.255
-     - +0.149
+     - +0.438
+     - +0.242
+     - +0.150
 
 In the same run routing has no open or short, DRC (run without the density
-check) and LVS are clean, and the antenna, clocks and port-buffer checks
-pass. Slacks on paths through an SRAM are estimates; the worst func setup
-path at every corner starts at ``u_rocopy``'s read port.
-Grid passes and the static drop is 0.316%.
+check, the SRAMs as black boxes) and LVS are clean, and the antenna,
+clocks and port-buffer checks pass. Slacks on paths through an SRAM are
+estimates; the worst func setup path at every corner starts at
+``u_derand``'s read port. Grid passes and the static drop is 0.319%.
 
 The scan capture test (*Onyx-CLU verification*, Scan capture) passed on
-run r20's final database: one capture per domain, every captured bit equal
-to the netlist's own functional step, with the 32 ``u_formatter/fifo_wdata``
-flops behind SRAM outputs capturing unknown values, which checks nothing
-about them. No capture patterns with fault coverage exist.
+run r23's final database: one capture per domain, every captured bit equal
+to the netlist's own functional step, with the 160
+``u_correlation/dout_register`` flops behind the history SRAMs' outputs
+capturing unknown values, which checks nothing about them. No capture patterns with fault coverage exist.

@@ -741,6 +741,17 @@ alone on a side branch whose long wires have no routing rule; those two
 came 0.28 to 0.39 ns later than at the tree stage. The window's top is
 missed by 0.111 ns.
 
+**Routed (run r23, RTL of dbb352a).** The same scripts on the placement
+of the RTL frozen at dbb352a put the sinks at 3.546 to 3.893 ns at the
+tree stage (run r21), and routed, with the ECO and its mend stage, at
+3.420 to 4.137 ns at ss with sign-off's extraction, skew 0.716 ns. The
+ECO's routes left the clock nets' wire within 0.3% of the base route's,
+so the later and wider arrivals come with the new placement and its tree.
+The latest sinks are the two clock pins of ``u_hist0`` (4.137 and
+4.072 ns, each alone on a side branch) and the correlation branch (up to
+4.097 ns, from 3.420 ns); the window's top is missed by 0.337 ns and the
+skew limit by 0.116 ns.
+
 **What is left.** The correlation path has seven cells after its gate.
 Two of them only cross the 2.1 mm from the root to the correlation unit
 (0.29 to 0.31 ns each), and the other five each carry 0.30 to 0.36 pF, of

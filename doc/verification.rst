@@ -197,7 +197,7 @@ The test leaves out the following.
   the cycle reads a written word, so these flops capture unknown values. They
   are compared as unknown and counted, which checks nothing about them. On
   the final databases of runs r10, r11 and r14 only the 32 ``fifo_wdata`` bits
-  were unknown.
+  were unknown, and on run r23's only the 160 ``dout_register`` bits.
 - The SRAMs are written during shift and capture but never read back, so no
   path through an SRAM is tested.
 - Seed 1 loads all three regional gate enables with 1 in the core_clk load

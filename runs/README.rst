@@ -67,10 +67,14 @@ run of 3e7723a, stopped in routing, and r20 the clean run of 6d587ad
 JOBS=14`` in a fresh clone of dbb352a (the new RTL freeze), stopped in its
 ECO, and r22 ``make signoff`` again in the same clone at 2ec8428, which
 reused r21's base stages by their stamps and ran the ECO, then at 800dc3f
-for sign-off (SIGNOFF FAIL, not a release).
+for sign-off (SIGNOFF FAIL, not a release). r23 is ``make signoff`` again
+in the same clone at bcf827f, which reused r22's ECO session and timing
+rounds by their stamps and ran the new mend stage, the finish and GDS, then
+at 3744dba for sign-off (release 1.4).
 
-Releases, each built by ``make signoff JOBS=14`` in a fresh clone checked
-out at its commit:
+Releases 1.0 to 1.3, each built by ``make signoff JOBS=14`` in a fresh
+clone checked out at its commit, and release 1.4, built in stages by
+``make signoff JOBS=14`` in one clone (runs r21 to r23):
 
 ======= ======= ===== ==================================================
 Release Commit  Run   Verdict and open items
@@ -79,12 +83,14 @@ Release Commit  Run   Verdict and open items
 1.1     9e611dc r14   SIGNOFF FAIL on one clock slew pin
 1.2     5c12a6a r17   SIGNOFF PASS; clock insertion 4.527-5.029 ns open
 1.3     6d587ad r20   SIGNOFF PASS; clock insertion 3.366-3.911 ns open
+1.4     3744dba r23   SIGNOFF PASS; clock insertion 3.420-4.137 ns and
+                      skew 0.716 ns open
 ======= ======= ===== ==================================================
 
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g, h, t0, t13, t17 and fp1 its estimates with the built tree
-(setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b, r17, r20 and r22 they are sign-off's, in func mode on its own
+(setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b, r17, r20, r22 and r23 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
@@ -178,4 +184,5 @@ r19   3e7723a 6     detailed route     n/r      n/r      n/r      0         0   
 r20   6d587ad 6     GDS (ECO)          +1.36    0        +0.15    0 / n/r   0     5.728            ``r20_clean.rst``
 r21   dbb352a 6     ECO (stopped)      n/r      n/r      n/r      0         0     5.728            ``r22_freeze.rst``
 r22   800dc3f 6     GDS (ECO)          -2.60    -14.78   +0.15    0 / n/r   0     5.728            ``r22_freeze.rst``
+r23   3744dba 6     GDS (ECO mend)     +0.74    0        +0.15    0 / n/r   0     5.728            ``r23_mend.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================
