@@ -162,6 +162,19 @@ r20's). On the mend database with the flow's own extraction, 70 sinks on
 earliest start that a 0.6 ns skew allows with the latest sink where it
 is; no balancing was tried.
 
+The two latest sinks' paths, read at ss with sign-off's extraction and
+the SDC's 5% derate (``report_checks -format full_clock_expanded`` to
+``u_hist0/u_macro/addr1[0]`` and ``addr0[0]``), each pass balancing delay
+cells that the tree stage put in front of its side branch:
+``clk_delay_2131357`` (clkbuf_2, 0.370 ns) before ``clk_side_corr_1``,
+and ``clk_delay_3231368`` (clkbuf_2, 0.218 ns) and ``clk_delay_3931375``
+(clkbuf_16, 0.278 ns) before ``clk_side_west_0``. Each branch then runs
+through four clkinv_16 repeaters (0.17 to 0.61 ns each, the longest
+0.612 ns on ``clk_side_corr_1_r3``) and a clkinv_4 at the SRAM. By
+subtraction, taking those delay cells out would bring the two pins to
+about 3.77 and 3.58 ns, and the correlation branch (4.097 ns) would be
+the latest; the change in load and slew was not computed.
+
 Own checks and views
 --------------------
 

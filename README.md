@@ -65,7 +65,11 @@ What stays open:
   4.097 ns. The ECO's routes left the clock nets' wire within 0.3% of the
   base route's, so the later sinks come with r21's base flow (its tree
   stage: 3.546 to 3.893 ns on the placement estimate, r20's 3.488 to
-  3.809). A 0.6 ns skew with the latest sink where it is needs every sink
+  3.809). Both `u_hist0` branches pass balancing delay cells that the
+  tree stage put in front of them (0.370 and 0.496 ns at ss); taking them
+  out on the routed database would, by subtraction, bring those pins to
+  about 3.77 and 3.58 ns and leave the correlation branch (4.097 ns) the
+  latest; not tried. A 0.6 ns skew with the latest sink where it is needs every sink
   below 3.537 ns later (317 sinks on 39 leaves on the mend database with
   the flow's own extraction); not tried. The fewest stages at their
   measured delays put the latest sink at 3.07 to 3.34 ns (`doc/plan.rst`,
