@@ -175,6 +175,15 @@ subtraction, taking those delay cells out would bring the two pins to
 about 3.77 and 3.58 ns, and the correlation branch (4.097 ns) would be
 the latest; the change in load and slew was not computed.
 
+Within the correlation branch the spread is in its last two levels. The
+earliest sink, ``u_correlation/dout_register[136]`` (3.420 ns with the
+derate), hangs on ``clk_leaf_corr_l1_6`` (one flop) behind
+``clk_leaf_corr_l2_2``, which drives that leaf alone: the two stages take
+0.173 and 0.193 ns. A sink on the full leaf ``clk_leaf_corr_l1_314`` (20
+flops) behind ``clk_leaf_corr_l2_21`` (18 leaves, 0.347 pF) takes 0.530
+and 0.413 ns there, 0.58 ns more, for the same trunk delay within
+0.05 ns.
+
 Own checks and views
 --------------------
 
