@@ -237,7 +237,9 @@ CI rehearsal
 
 ``.ci/run`` in a fresh clone of a4d6784 with an empty HOME, started at
 15:19 UTC at ``nice 19`` beside r23's finish and sign-off: ``ci: 8
-passed, 0 failed`` in 1,924 s.
+passed, 0 failed`` in 1,924 s. Again in a fresh clone of ed79787 (this
+record's first commit), started at 17:38 UTC after the own checks and
+views, without ``nice``: ``ci: 8 passed, 0 failed`` in 1,950 s.
 
 Pictures and what was not checked
 ---------------------------------

@@ -174,9 +174,10 @@ does not pass stand in `signoff/pending`.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 CI runs its function checks and its flow side by side. Its last rehearsal
-on a clean clone with an empty HOME, at commit a4d6784, passed 8 steps in
-1,924 s (32 minutes) at `nice 19` beside run r23's finish and sign-off.
-Earlier rehearsals: 1,866 s at commit 2ec8428 beside run r22's ECO,
+on a clean clone with an empty HOME, at commit ed79787, passed 8 steps in
+1,950 s (33 minutes) after run r23's sign-off, beside two short timing
+readings. Earlier rehearsals: 1,924 s at commit a4d6784 at `nice 19`
+beside run r23's finish and sign-off, 1,866 s at commit 2ec8428 beside run r22's ECO,
 1,237 s at commit 6d587ad beside run r20's own checks, 1,165 s
 at commit 07651ef beside a sign-off run and two tree-stage trials, 943 s at
 commit 9517430 on an otherwise idle machine. Build output goes to
@@ -188,7 +189,7 @@ For release 1.4, `make signoff` ran in one clone with an empty HOME
 `scripts/clock_report.py` and `make flow-image` in the same clone beside
 sign-off; each ran as described, and the clock report exits non-zero since
 the insertion window and the skew limit are missed. `.ci/run` ran in
-another fresh clone of a4d6784.
+other fresh clones of a4d6784 and ed79787.
 
 `make signoff` passes only if sign-off ends in SIGNOFF PASS or SIGNOFF OPEN
 (every failing item listed in `signoff/pending`) and every own check passes
