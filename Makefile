@@ -76,20 +76,27 @@ ci-layout: flow-global-place early floorplan-check
 
 # FULL SIGN-OFF
 # The flow runs to the routed, filled database and GDS; sign-off then judges
-# every check in both modes, and the project's own checks follow, judged
-# against signoff/pending. The hand-off views are built and read back last.
-# Each runs even when an earlier one fails.
+# every check in both modes. The project's own checks are judged against
+# signoff/pending: those that read only the final database (OWN_BESIDE, the
+# scan simulations above all) run beside sign-off, and the clock checks,
+# which read sign-off's extraction, after it. The hand-off views are built
+# and read back last. Each runs even when an earlier one fails.
 SIGNOFF_OUT := build/signoff/full
+OWN_OUT := build/own
+OWN_BESIDE := scan_shift scan_capture fourstate pointer_skew floorplan bus_latency power_sources
 
 signoff: flow-eco
-	status=0; \
+	status=0; mkdir -p $(OWN_OUT); \
+	python3 scripts/own_checks.py --only $(OWN_BESIDE) --out $(OWN_OUT) > $(OWN_OUT)/beside.txt 2>&1 & beside=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
-	python3 scripts/own_checks.py --parasitics $(SIGNOFF_OUT)/parasitics || status=1; \
+	wait $$beside || status=1; \
+	cat $(OWN_OUT)/beside.txt; \
+	python3 scripts/own_checks.py --only clock --out $(OWN_OUT) --parasitics $(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 own-checks:
-	python3 scripts/own_checks.py --parasitics $(SIGNOFF_OUT)/parasitics
+	python3 scripts/own_checks.py --out $(OWN_OUT) --parasitics $(SIGNOFF_OUT)/parasitics
 
 # Arrivals by corner and by branch of the core clock, for run records.
 clock-report:

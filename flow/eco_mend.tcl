@@ -21,6 +21,11 @@
 #      of CHAIN_MASTERS whose slew at the loads, on an estimate of the
 #      wire (0.2 pF/mm over the half-perimeter of the pins, as in the
 #      timing round), stays within CHAIN_SLEW at ss.
+#   1c. Core clock balance (flow/clock_balance.tcl): clock tree cells
+#      resized on the extraction, so that the latest sinks come earlier and
+#      the earliest later, and balancing delay cells in front of the latest
+#      sinks taken out; the clock nets that it changed are listed for the
+#      check below.
 #   2. Clock leaves over the slew. A clock net without a non-default rule
 #      that has a pin slewing over CLOCK_SLEW at the typical corner, and
 #      whose driver is a clock buffer or inverter, has its driver moved to
@@ -34,9 +39,11 @@
 #      rounds.
 #
 # No other net or cell changes; the clock nets' check after the edits stops
-# the stage if a clock net other than a moved leaf's changed its pins.
+# the stage if a clock net other than a moved leaf's or one that the clock
+# balance changed has other pins.
 # ONYX_MEND_TRIAL=1 stops after the legalization and reports, without
 # routing or writing.
+set ::mend_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -438,6 +445,15 @@ proc is_sink {inst} {
 proc is_clock_driver {inst} {
   return [regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
 }
+
+# 1c. CORE CLOCK BALANCE
+# flow/clock_balance.tcl resizes clock tree cells on the extraction and
+# takes out balancing delay cells that make the latest sinks; it returns
+# the nets that it changed, which the clock nets' check below passes.
+source [file join $::mend_dir clock_branches.tcl]
+source [file join $::mend_dir clock_balance.tcl]
+set balanced_nets [clock_balance]
+report_figures "after the clock balance, on the extraction and wire estimates"
 set moved {}
 foreach net [$::block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
@@ -485,6 +501,7 @@ utl::info FLW 1049 "[llength $moved] clock leaf drivers moved."
 
 set changed_clocks 0
 dict for {name pins} $clocks_before {
+  if {$name in $balanced_nets} continue
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     incr changed_clocks
@@ -499,7 +516,7 @@ dict for {name pins} $clocks_before {
   }
 }
 if {$changed_clocks} {
-  utl::error FLW 1051 "$changed_clocks clock nets changed; this stage changes only the pins of moved clock leaves (their diodes)."
+  utl::error FLW 1051 "$changed_clocks clock nets changed; this stage changes only the pins of moved clock leaves (their diodes) and the nets of the clock balance."
 }
 
 # 3. LEGALIZATION OF THE CHANGED CELLS ALONE

@@ -97,9 +97,11 @@ flow-final: flow-cts
 #     6_0_eco_timing.odb; a second round does the same in shift mode on
 #     the extraction of that result: 6_0_eco_timing2.odb;
 #   flow/eco_mend.tcl, on the extraction of that result, undoes chains of
-#     buffers that the timing rounds strung in one place and moves clock
-#     leaf drivers whose register pins slew over the limit to the centre of
-#     their loads, and routes again: 6_0_eco_mend.odb;
+#     buffers that the timing rounds strung in one place, balances the core
+#     clock by cell sizes and by taking out balancing delay cells that make
+#     the latest sinks (flow/clock_balance.tcl), moves clock leaf drivers
+#     whose register pins slew over the limit to the centre of their loads,
+#     and routes again: 6_0_eco_mend.odb;
 #   flow/eco_finish.tcl repairs antennas and fills: 6_1_fill.odb; the
 #     flow's final report and GDS steps then make its 6_final.odb and
 #     6_final.gds, which sign-off reads.
@@ -143,7 +145,8 @@ flow-eco: flow-final
 	$(call eco_timing_round,6_0_eco,6_0_eco_timing,func)
 	$(call eco_timing_round,6_0_eco_timing,6_0_eco_timing2,shift)
 	flow/stage.sh $(ECO_RESULTS)/6_0_eco_mend.md5 $(ECO_RESULTS)/6_0_eco_mend.odb \
-	  $(ECO_RESULTS)/6_0_eco_timing2.odb flow/eco_extract.tcl flow/eco_mend.tcl $(ECO_COMMON) -- \
+	  $(ECO_RESULTS)/6_0_eco_timing2.odb flow/eco_extract.tcl flow/eco_mend.tcl flow/clock_balance.tcl \
+	  flow/clock_branches.tcl $(ECO_COMMON) -- \
 	  '$(call eco_extract,6_0_eco_timing2,slow,max) & slow=$$!; $(call eco_extract,6_0_eco_timing2,typ,nom) & typ=$$!; \
 	   $(call eco_extract,6_0_eco_timing2,fast,min) & fast=$$!; \
 	   wait $$slow && wait $$typ && wait $$fast && \
