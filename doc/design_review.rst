@@ -17,8 +17,9 @@ and the SRAMs' LEF and Liberty and worked cases on run r17's placement
 database with a copy of the tree stage's cutting rules; row 43 is a
 fault that run r19 found. Rows 44 to 47 are faults of the RTL frozen at
 35e2ad2 and of the ECO script, each shown against the plan and the
-interface notes by a simulation or by reading the script, and row 48 a
-fault of the ECO script that run r22's sign-off found. Rows 15 to 26 are findings against a budget that was not yet built, so
+interface notes by a simulation or by reading the script, row 48 a
+fault of the ECO script that run r22's sign-off found, and row 49 a fault
+of the clock scripts read off run r23's routed clock. Rows 15 to 26 are findings against a budget that was not yet built, so
 their fix and status say what is planned and what has run. The status column says what the named test
 or run showed on the design at W = 6, with the bench and mutation runs of
 ``signoff run --only lock,design,bench,mutants``.
@@ -603,3 +604,27 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - on run r22's timing rounds, the stage removed 29 buffers, resized two
        drivers and moved one leaf driver; sign-off passed (setup +0.735 ns
        at ss, no slew miss, clock-pin slew 139.1 ps at tt)
+   * - 49
+     - The tree stage balances the core clock on placement estimates, and
+       routed the tree drifts. On the last timing round's extraction of
+       run r23's build the latest sinks were the two ``u_hist0`` side
+       branches (4.11 and 4.07 ns at ss), each behind balancing delay
+       cells that the tree stage had put there when they were early on the
+       estimate, and the correlation tree's leaves (4.10 ns), whose
+       level-2 clkinv_16 cells each drove up to 18 clkbuf_16 leaves, many
+       with a few flops; the earliest (3.42 ns) were one-flop leaves
+       behind level-2 cells that drove that leaf alone. Skew 0.716 ns.
+     - misses a target
+     - The ECO's mend stage balances the core clock on the extraction by
+       cell sizes (``flow/clock_balance.tcl``): lighter leaves and other
+       sizes where they make the latest sink earlier, the delay cells in
+       front of the latest sinks faster or taken out, and the earliest
+       sinks raised to the latest less 0.52 ns, each change kept only with
+       the sink slew within 0.13 ns at tt and hold at ff over 0.10 ns.
+     - run r24 and its trials bal1 to bal4 and split2 (run record r24),
+       own checks clock_insertion and clock_skew
+     - not fixed: reckoned 3.467 to 4.006 ns (skew 0.539 ns) in r24, but
+       the finish's antenna rounds re-laid the correlation
+       branch's ruled first trunk net at four times the resistance, and
+       r24 ended at 3.516 to 4.150 ns, skew 0.634 ns; routed on r23's
+       timing rounds the balance gave skew 0.585 ns (trial bal3)

@@ -24,6 +24,11 @@ SIGNOFF PASS, and 1.1 (run r14, failed on one clock slew pin) had other
 layouts; the port positions, outline, pins and macro positions are the
 same in all four.
 
+The flow from commit 8d4d103 on balances the core clock on the routed
+database; its one clean build, run r24 (commit d24dded), is not a release,
+since it misses the clock targets too (3.516 to 4.150 ns at ss, skew
+0.634 ns; `Open items`_). These notes describe release 1.4.
+
 Release 1.4 carries the RTL frozen at commit dbb352a, which repairs three
 faults of release 1.3's RTL (commit 35e2ad2; design review rows 44 to
 46): its five receive buffers could resynchronize one entry apart, STATUS
@@ -525,6 +530,14 @@ sign-off's.
 
 No pin is over any slew or capacitance limit (worst clock-pin slew
 139.1 ps at tt against 150 ps).
+
+Run r24, one clean build of the flow with the routed clock balance (not a
+release), gave 3.516 to 4.150 ns at ss (1.876 to 2.345 at tt, 1.224 to
+1.579 at ff) and skew 0.634 ns (0.470 at tt, 0.355 at ff); its latest
+sinks are correlation leaves below ``clk_top_corr_5``, 0.089 ns later
+than on the mend stage's result because the finish's antenna rounds re-laid the
+correlation branch's ruled first trunk net at four times the resistance
+(``signoff/pending`` and the run's record).
 
 The other figures of the same sign-off, for reference:
 

@@ -752,6 +752,24 @@ The latest sinks are the two clock pins of ``u_hist0`` (4.137 and
 4.097 ns, from 3.420 ns); the window's top is missed by 0.337 ns and the
 skew limit by 0.116 ns.
 
+**Balanced on the routed database (run r24, RTL of dbb352a).** The ECO's
+mend stage now balances the core clock on the extraction of the last
+timing round by cell sizes (``flow/clock_balance.tcl``): leaves with few
+flops take smaller clock buffers, which take up to a quarter of the load off
+the level-2 cells above them; the balancing delay cells in front of the
+latest sinks take faster sizes or are taken out; and the earliest sinks are
+raised, mostly by smaller level-2 cells and clock delay buffers on the
+one-flop leaves, to the latest less 0.52 ns. In the clean run r24 (the
+same placement and tree as r21) it took the sinks from 3.418 to 4.097 ns
+to a reckoned 3.467 to 4.006 ns at ss, and the stage's routed result read
+3.467 to 4.052 ns (skew 0.585 ns, the flow's extraction). The finished
+database reads 3.516 to 4.150 ns with sign-off's extraction, skew
+0.634 ns: the finish's antenna rounds, which lay every ruled net anew
+before each detailed route, routed the correlation branch's first trunk
+net (``clk_trunk_corr_net``, about 770 um) at 1,355 instead of 321 ohm,
+and all 4,164 correlation sinks came 0.089 ns later.
+The window's top is missed by 0.350 ns and the skew limit by 0.034 ns.
+
 **What is left.** The correlation path has seven cells after its gate.
 Two of them only cross the 2.1 mm from the root to the correlation unit
 (0.29 to 0.31 ns each), and the other five each carry 0.30 to 0.36 pF, of

@@ -60,7 +60,9 @@ four-state control outputs          pass           known and at reset value
 Own checks on the layout
 ------------------------
 
-``make signoff`` runs ``scripts/own_checks.py`` after sign-off. It runs
+``make signoff`` runs ``scripts/own_checks.py`` twice: the checks that
+read only the final database beside sign-off, and the clock checks, which
+read sign-off's extraction, after it. It runs
 each of the project's own checks on the routed database and judges each item
 against ``signoff/pending``: a failing item must have a row there (a key
 without a colon), and a row whose item passes must go. A check that cannot

@@ -70,7 +70,14 @@ reused r21's base stages by their stamps and ran the ECO, then at 800dc3f
 for sign-off (SIGNOFF FAIL, not a release). r23 is ``make signoff`` again
 in the same clone at bcf827f, which reused r22's ECO session and timing
 rounds by their stamps and ran the new mend stage, the finish and GDS, then
-at 3744dba for sign-off (release 1.4).
+at 3744dba for sign-off (release 1.4). r24 is ``make signoff JOBS=14`` in
+a fresh clone of d24dded, the flow with the clock balance on the routed
+database (not a release: it misses the clock targets); bal1 to bal4 and
+split2 are trials of that balance in the mend stage on the clone of r21 to
+r23 (bal2 to bal4 with the committed scripts, bal1 and split2 with
+versions that were not committed), and A and B tree-stage trials with
+smaller level-2 groups on r21's placement (stopped after the branch
+balance; not committed).
 
 Releases 1.0 to 1.3, each built by ``make signoff JOBS=14`` in a fresh
 clone checked out at its commit, and release 1.4, built in stages by
@@ -90,7 +97,7 @@ Release Commit  Run   Verdict and open items
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g, h, t0, t13, t17 and fp1 its estimates with the built tree
-(setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b, r17, r20, r22 and r23 they are sign-off's, in func mode on its own
+(setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b, r17, r20, r22, r23 and r24 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
@@ -185,4 +192,5 @@ r20   6d587ad 6     GDS (ECO)          +1.36    0        +0.15    0 / n/r   0   
 r21   dbb352a 6     ECO (stopped)      n/r      n/r      n/r      0         0     5.728            ``r22_freeze.rst``
 r22   800dc3f 6     GDS (ECO)          -2.60    -14.78   +0.15    0 / n/r   0     5.728            ``r22_freeze.rst``
 r23   3744dba 6     GDS (ECO mend)     +0.74    0        +0.15    0 / n/r   0     5.728            ``r23_mend.rst``
+r24   d24dded 6     GDS (ECO mend)     +0.67    0        +0.09    0 / n/r   0     5.728            ``r24_clean.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

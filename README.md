@@ -49,6 +49,26 @@ build folder; its base flow repeats from build to build, its ECO's
 detailed routes do not, so such a build gives a layout that differs in
 detail from r23's and needs its own sign-off. No such build was made.
 
+From commit 8d4d103 the flow balances the core clock on the routed
+database (`flow/clock_balance.tcl`, in the ECO's mend stage, design review
+row 49): it resizes clock tree cells on the extraction of the last timing
+round so that the latest sinks come earlier and the earliest later, and
+takes out balancing delay cells in front of the latest sinks. Run r24 is
+one `make signoff JOBS=14` from a fresh clone of d24dded with an empty
+build folder and an empty HOME (`runs/r24_clean.rst`):SIGNOFF
+PASS with 28 checks passed (setup +0.671 ns at ss, hold +0.094 ns at ff).
+Its base flow has run r21's databases, MD5 for MD5. The balance reckoned
+3.467 to 4.006 ns (skew 0.539 ns) on that extraction, and the mend
+stage's routed result read 3.467 to 4.052 ns (skew 0.585 ns, the flow's
+extraction); but the finish's antenna rounds, which lay every net with
+the clock routing rule anew before each detailed route, laid the
+correlation branch's first trunk net on a path of four times the
+resistance (1,355 against 321 ohm for the same 0.14 pF), and its 4,164
+sinks came 0.089 ns later: 3.516 to 4.150 ns at ss, skew 0.634 ns. So
+r24 meets neither clock target, and release 1.4 stays the current
+release; `make signoff` at d24dded or a later commit builds r24's flow,
+not release 1.4's.
+
 To build a release from a fresh clone:
 
     git clone <repository> onyx && cd onyx
@@ -59,21 +79,22 @@ What stays open:
 
 - Core clock insertion and skew. Release 1.4 (run r23): 3.420 to 4.137
   ns at ss against 3.0 to 3.8 ns, skew 0.716 ns against 0.6 ns (release
-  1.3, run r20: 3.366 to 3.911 ns, skew 0.545 ns). The latest sinks are
-  the two clock pins of `u_hist0` on side branches from the root (4.137
-  and 4.072 ns), and the correlation branch alone spreads 3.420 to
-  4.097 ns. The ECO's routes left the clock nets' wire within 0.3% of the
-  base route's, so the later sinks come with r21's base flow (its tree
-  stage: 3.546 to 3.893 ns on the placement estimate, r20's 3.488 to
-  3.809). Both `u_hist0` branches pass balancing delay cells that the
-  tree stage put in front of them (0.370 and 0.496 ns at ss); taking them
-  out on the routed database would, by subtraction, bring those pins to
-  about 3.77 and 3.58 ns and leave the correlation branch (4.097 ns) the
-  latest; not tried. A 0.6 ns skew with the latest sink where it is needs every sink
-  below 3.537 ns later (317 sinks on 39 leaves on the mend database with
-  the flow's own extraction); not tried. The fewest stages at their
-  measured delays put the latest sink at 3.07 to 3.34 ns (`doc/plan.rst`,
-  Stage budget).
+  1.3, run r20: 3.366 to 3.911 ns, skew 0.545 ns); the flow of d24dded
+  (run r24): 3.516 to 4.150 ns, skew 0.634 ns. In r24 the clock balance
+  raised the earliest sinks (one-flop leaves behind single-load level-2
+  cells) from 3.418 to 3.516 ns and took out the balancing delay cell in
+  front of `u_hist0`'s port-0 side branch, and the latest sinks are the
+  correlation branch's leaves below `clk_top_corr_5`, 0.089 ns later
+  than on the mend stage's result because the finish's antenna rounds
+  re-laid that branch's ruled first trunk net with four times the
+  resistance. Routed on run
+  r23's timing rounds, where that net kept its route, the same balance
+  gave 3.477 to 4.063 ns, skew 0.585 ns (trial bal3). The correlation
+  path's seven cells after its gate each carry 0.30 to 0.36 pF; the
+  fewest stages at their measured delays put the latest sink at 3.07 to
+  3.34 ns (`doc/plan.rst`, Stage budget). Next, not tried: keep the
+  ruled trunk nets on their routes through the finish, or balance after
+  the last route that re-lays them.
 - About 38,000 placed cells: 102,444 placed in r23 (the plan's estimate
   is corrected to the measured count).
 - The ECO's timing rounds still string buffer chains; the mend stage
@@ -110,8 +131,8 @@ names another run.
 | About 38,000 placed cells | not met: 75,928 synthesized with ABC's mapping and 102,444 placed on the final database with taps, diodes and repair cells (r20: 105,267); the plan's estimate is corrected to the measured count (design plan, Throughput) | sign-off figures, r23, 3744dba |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
 | Outline fixed at RTL freeze, die area at most 5,832,000 um2, 45 to 47% utilization | 2957.34 x 1972.00 um die (5,831,874 um2, sign-off's goals check passes), 45.39% at the floorplan (floorplan check passes) | r21 (floorplan), r23 (goals) |
-| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 3.420 to 4.137 ns on the routed ECO database (1.840 to 2.318 at tt, 1.207 to 1.542 at ff; r20: 3.366 to 3.911); 3.546 to 3.893 ns at r21's tree stage | clock report with sign-off's extraction, r23, 3744dba |
-| Skew within 0.6 ns | not met: 0.716 ns at ss (0.478 at tt, 0.335 at ff; r20: 0.545) | same |
+| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 3.420 to 4.137 ns on the routed ECO database (1.840 to 2.318 at tt, 1.207 to 1.542 at ff; r20: 3.366 to 3.911); 3.546 to 3.893 ns at r21's tree stage. With the clock balance (run r24, not a release): 3.516 to 4.150 ns (1.876 to 2.345 at tt, 1.224 to 1.579 at ff) | clock report with sign-off's extraction, r23, 3744dba; r24, d24dded |
+| Skew within 0.6 ns | not met: 0.716 ns at ss (0.478 at tt, 0.335 at ff; r20: 0.545). Run r24: 0.634 ns at ss (0.470 at tt, 0.355 at ff) | same |
 | At least 60% of core flops behind the regional gates | 88.1% (13,404 of 15,211 core_clk registers) | same |
 | Every regional gate enable meets setup at ss with OCV, with no exception | met: +7.665 ns (cluster), +7.734 ns (correlation), +7.837 ns (fit), each a core_clk path (own check gate_enable) | same |
 | Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | met: setup +0.735 ns at ss, +2.976 at tt, +3.893 at ff (each from `u_derand`'s read port, estimates); hold +0.438 ns at ss, +0.242 at tt, +0.150 at ff | sign-off on the ECO 6_final, r23, 3744dba |
@@ -160,8 +181,9 @@ does not pass stand in `signoff/pending`.
                       # of its sessions runs only when its inputs changed
     make signoff      # flow-eco, then the full sign-off run in both modes
                       # (build/signoff/full, figures recorded in
-                      # runs/signoff.csv), the project's own checks and the
-                      # hand-off views
+                      # runs/signoff.csv) with the own checks that read
+                      # only the final database beside it, the clock
+                      # checks after it, and the hand-off views
     make own-checks   # the own checks alone, on the routed database
     make clock-report # core clock arrivals by corner and by branch, on the
                       # routed database with sign-off's extraction;
@@ -189,7 +211,9 @@ For release 1.4, `make signoff` ran in one clone with an empty HOME
 `scripts/clock_report.py` and `make flow-image` in the same clone beside
 sign-off; each ran as described, and the clock report exits non-zero since
 the insertion window and the skew limit are missed. `.ci/run` ran in
-other fresh clones of a4d6784 and ed79787.
+other fresh clones of a4d6784 and ed79787. Run r24 ran `make signoff` in
+a fresh clone of d24dded with an empty HOME, and `scripts/clock_report.py`
+in that clone beside sign-off once its parasitics were written.
 
 `make signoff` passes only if sign-off ends in SIGNOFF PASS or SIGNOFF OPEN
 (every failing item listed in `signoff/pending`) and every own check passes
