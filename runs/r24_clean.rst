@@ -4,7 +4,7 @@ Run r24: one clean build with the core clock balanced on the routed database
 Run r24 is ``make signoff JOBS=14`` in a fresh clone of commit d24dded,
 with an empty build folder and an empty HOME (``env -i`` with PATH, HOME,
 PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE only), started at 19:53 UTC and
-left alone; sign-off ended at 01:01 UTC. Every stage was built by make
+left alone; sign-off ended at 01:01 UTC and the views at 01:13. Every stage was built by make
 from the files of that commit: the RTL frozen at dbb352a, the flow of
 release 1.4 (run r23), and commit 8d4d103, which adds the core clock
 balance to the ECO's mend stage (``flow/clock_balance.tcl``) and runs the
@@ -208,8 +208,13 @@ compared. The clock checks run after sign-off with its extraction; their
 figures are the clock report's above (clock_tree, gated_share and
 gate_enable pass; clock_insertion and clock_skew fail). At d24dded
 ``signoff/pending`` had no ``clock_skew`` row, so the run's own-check
-step fails on that item; the row is back, with r24's figures, in the
-commit after this run.
+step fails on that item (``own checks: 3 of 5 passed, 1 not as
+signoff/pending says``) and ``make signoff`` ended with exit status 2 at
+01:13 UTC; the row is back, with r24's figures, in commit 340fa5e, and
+``scripts/own_checks.py --only clock`` on r24's database and sign-off's
+extraction against that file reads both items OPEN (pending), 0 not as
+``signoff/pending`` says. The hand-off views were built last and read
+back: ``views check: 0 failed (0 could not run), 155 s``.
 
 Trials beside r24
 -----------------
