@@ -79,8 +79,9 @@ ci-layout: flow-global-place early floorplan-check
 # every check in both modes. The project's own checks are judged against
 # signoff/pending: those that read only the final database (OWN_BESIDE, the
 # scan simulations above all) run beside sign-off, and the clock checks,
-# which read sign-off's extraction, after it. The hand-off views are built
-# and read back last. Each runs even when an earlier one fails.
+# which read sign-off's extraction, after it. The hand-off views, which read
+# only the final database and GDS, are built and read back beside sign-off
+# too. Each runs even when another fails.
 SIGNOFF_OUT := build/signoff/full
 OWN_OUT := build/own
 OWN_BESIDE := scan_shift scan_capture fourstate pointer_skew floorplan bus_latency power_sources
@@ -88,11 +89,13 @@ OWN_BESIDE := scan_shift scan_capture fourstate pointer_skew floorplan bus_laten
 signoff: flow-eco
 	status=0; mkdir -p $(OWN_OUT); \
 	python3 scripts/own_checks.py --only $(OWN_BESIDE) --out $(OWN_OUT) > $(OWN_OUT)/beside.txt 2>&1 & beside=$$!; \
+	$(MAKE) --no-print-directory views > $(OWN_OUT)/views.txt 2>&1 & views=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
 	wait $$beside || status=1; \
 	cat $(OWN_OUT)/beside.txt; \
 	python3 scripts/own_checks.py --only clock --out $(OWN_OUT) --parasitics $(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	wait $$views || { status=1; echo "views: failed" >&2; }; \
+	cat $(OWN_OUT)/views.txt; \
 	exit $$status
 
 own-checks:

@@ -19,8 +19,19 @@
 # the same extracted wires; a resized cell moves a few um at most in the
 # legalization that follows, and its nets are routed again with the stage's
 # other changes. Arrivals are those at ss on the extraction
-# (arrival_max_rise, the figure of the project's clock report). Three
+# (arrival_max_rise, the figure of the project's clock report). Four
 # passes:
+#   0. Root mux. The core clock's root mux (a mux2_4 in the RTL) drives the
+#      root buffer and the three regional gates; on run r24's final
+#      database at ss its output came 0.45 ns after its input. It takes the
+#      stronger size of its kind that makes the latest sink earliest (on
+#      that database a mux2_8 brought every regional gate's output 0.07 to
+#      0.08 ns earlier), the change kept only with hold at ff over
+#      HOLD_FLOOR. Every core sink moves by about the same time, in both
+#      modes, so the skew stays. The mux2_8's falling edge is slower (on
+#      that database every sink's falling edge came 0.037 ns later), so the
+#      SRAMs' low phase, in which they read, is shorter; sign-off times the
+#      reads on it. The RTL keeps its mux2_4.
 #   1. Late sinks. Every net of the tree below the trunk whose latest sink
 #      is later than HI_GOAL, deepest first: each buffer or inverter that it
 #      drives (delay cells aside), fewest sinks first, takes the size of its
@@ -49,10 +60,10 @@
 # clock pins within SINK_SLEW at tt and at its other loads within
 # INNER_SLEW at ss. Cells left alone: the root buffer, the trunk cells and
 # hubs (their nets carry the clock routing rule), the side branches' roots
-# and the regional gates.
+# and the regional gates (sdlclkp_4, the largest of their kind).
 
 set ::CB_HI_GOAL 3.75
-set ::CB_SKEW_GOAL 0.52
+set ::CB_SKEW_GOAL 0.48
 set ::CB_LOW_LIMIT 3.05
 set ::CB_SINK_SLEW 0.13
 set ::CB_INNER_SLEW 0.60
@@ -185,6 +196,58 @@ proc cb_resize {name master} {
   set old [[$inst getMaster] getName]
   replace_cell $name sky130_fd_sc_hd__$master
   return $old
+}
+
+# PASS 0
+proc cb_pass_root {} {
+  set net [$::block findNet core_clk_root]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 1077 "core_clk_root has no driver."
+  }
+  set inst [$driver getInst]
+  set name [$inst getName]
+  set original [cb_short [[$inst getMaster] getName]]
+  set ladder {mux2_8 mux2_4 mux2_2 mux2_1}
+  set here [lsearch -exact $ladder $original]
+  if {$here < 0} {
+    utl::error FLW 1078 "The core clock's root $name is a $original, not a mux2."
+  }
+  set all [cb_all_sinks]
+  set late [lindex [cb_range $all] 1]
+  set best $original
+  set best_late $late
+  foreach master [lreverse [lrange $ladder 0 [expr {$here - 1}]]] {
+    cb_resize $name $master
+    set new_late [lindex [cb_range $all] 1]
+    if {$new_late < $best_late - 0.002 && [cb_slew_ok $name]} {
+      set best $master
+      set best_late $new_late
+    }
+  }
+  cb_resize $name $best
+  if {$best eq $original} {
+    utl::info FLW 1079 [format "Pass 0: the root mux %s stays a %s; latest sink %.3f ns at ss." $name $original $late]
+    return 0
+  }
+  set hold [worst_slack fast min]
+  if {$hold < $::CB_HOLD_FLOOR} {
+    cb_resize $name $original
+    utl::info FLW 1071 [format "%s: %s to %s undone, hold at ff %.3f ns with it." $name $original $best $hold]
+    return 0
+  }
+  lappend ::cb_changes [list 0 $name $original $best]
+  utl::info FLW 1079 [format "Pass 0: the root mux %s from %s to %s; latest sink %.3f to %.3f ns at ss." \
+    $name $original $best $late $best_late]
+  return 1
+}
+
+proc cb_all_sinks {} {
+  set all {}
+  foreach name [dict get $::cb_children ""] {
+    lappend all {*}[cb_sinks $name]
+  }
+  return [lsort -unique $all]
 }
 
 # PASS 1
@@ -401,15 +464,12 @@ proc cb_raise {name floor ceiling} {
 proc clock_balance {} {
   set ::cb_offset [dict create]
   cb_tree
-  set all {}
-  foreach name [dict get $::cb_children ""] {
-    lappend all {*}[cb_sinks $name]
-  }
-  set all [lsort -unique $all]
+  set all [cb_all_sinks]
   lassign [cb_range $all] early late
   utl::info FLW 1067 [format "Core clock on the extraction before the balance: %d sinks, %.3f to %.3f ns at ss; %d cells may be resized." \
     [llength $all] $early $late [llength $::cb_cells]]
 
+  cb_pass_root
   set sized [cb_pass_late]
   lassign [cb_range $all] early late
   utl::info FLW 1068 [format "Pass 1: %d cells resized; sinks %.3f to %.3f ns at ss." $sized $early $late]
@@ -430,10 +490,10 @@ proc clock_balance {} {
 
   lassign [cb_range $all] early late
   set counts {}
-  foreach pass {1 2 3} {
+  foreach pass {0 1 2 3} {
     lappend counts [llength [lsearch -all -index 0 $::cb_changes $pass]]
   }
-  utl::info FLW 1072 [format "Clock balance: %s cells resized in passes 1, 2 and 3, %d delay cells taken out; sinks reckoned %.3f to %.3f ns at ss, skew %.3f ns; setup at ss %s ns, hold at ff %s ns on the extraction." \
+  utl::info FLW 1072 [format "Clock balance: %s cells resized in passes 0, 1, 2 and 3, %d delay cells taken out; sinks reckoned %.3f to %.3f ns at ss, skew %.3f ns; setup at ss %s ns, hold at ff %s ns on the extraction." \
     [join $counts /] [llength $removals] $early $late [expr {$late - $early}] [worst_slack slow max] [worst_slack fast min]]
   # The nets that the balance changed: both nets of each resized cell and
   # of each delay cell taken out (its output net goes).

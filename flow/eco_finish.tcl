@@ -38,13 +38,23 @@ utl::info FLW 983 "$index antenna diodes numbered ANTENNA_1 to ANTENNA_$index."
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -or_seed $::env(OR_SEED) \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+
 # The detailed route after an antenna repair reroutes parts of the nets
 # with a non-default rule (the clock trunk's) and can leave them open: in
 # run r06, four of the 35 such nets, none of which had been given a diode,
 # came out in two to four pieces, each missing a met3 or met4 segment
-# between a pin's via stack and the trunk wire. Their wires are removed
-# before each such route, so that the router lays them anew along their
-# guides; in the replay of r06's first round all 35 came out whole.
+# between a pin's via stack and the trunk wire (a replay of the mend stage's
+# result of run r24 with their wires kept gave 26 of 42 such nets in
+# pieces). Their wires are removed before each such route, so that the
+# router lays them anew along their guides. Laid anew, a net can come out
+# off its guide on the thin layers: in run r24 the correlation branch's
+# first trunk net, about 770 um, came out with 719 um on met1 and met2
+# against 42 um after the mend stage (1,355 against 321 ohm), and every
+# correlation sink came 0.089 ns later at ss. Each detailed route is
+# therefore followed by route_and_check (flow/ruled_nets.tcl), which lays
+# anew the nets with a rule that came out open or further on the thin
+# layers than on the stage's input.
+source $::env(ONYX_FLOW)/ruled_nets.tcl
 proc clear_ndr_wires {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -66,9 +76,11 @@ proc clear_ndr_wires {} {
 # 2787ff5), the rule's wires came out open on six trunk nets and broke
 # met3 and met4 minimum area (r12 resumed at that commit).
 set ruled {}
+set ruled_list {}
 foreach net [$block getNets] {
   if {[set rule [$net getNonDefaultRule]] ne "NULL"} {
     lappend ruled $net $rule
+    lappend ruled_list $net
   }
 }
 proc set_rules {ruled on} {
@@ -76,7 +88,15 @@ proc set_rules {ruled on} {
     $net setNonDefaultRule [expr {$on ? $rule : "NULL"}]
   }
 }
+set thin_before [thin_lengths $ruled_list]
+set open [open_nets $ruled_list]
+if {[llength $open]} {
+  utl::error FLW 1080 "[llength $open] nets with a non-default rule are open on the stage's input: [lmap net $open {$net getName}]."
+}
 
+# The repair's incremental global route keeps clock nets' guides on met3
+# and met4, as the ECO's other stages do (flow/eco.tcl).
+set_routing_layers -clock met3-met4
 set rounds 0
 while {[set violations [check_antennas]] && $rounds < 5} {
   incr rounds
@@ -85,7 +105,7 @@ while {[set violations [check_antennas]] && $rounds < 5} {
   repair_antennas
   set_rules $ruled 1
   clear_ndr_wires
-  detailed_route {*}$route_args
+  route_and_check $route_args $ruled_list $thin_before
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

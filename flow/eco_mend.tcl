@@ -167,6 +167,11 @@ proc half_perimeter {points} {
 
 report_figures "before, on the extraction"
 
+# The nets with a non-default rule and their wire on the thin layers, for
+# the check after the stage's detailed route.
+source [file join $::mend_dir ruled_nets.tcl]
+set ::ruled_thin_before [thin_lengths [ruled_nets]]
+
 # Each cell's master and place, each net's pins, and the clock nets.
 proc net_pins {net} {
   set ids {}
@@ -188,6 +193,13 @@ foreach net [$::block getNets] {
   }
 }
 
+# Guides of the clock nets that the incremental global route lays anew
+# stay on met3 and met4, as in flow/eco.tcl. (The thin-layer route of the
+# scan clock's ruled root net in the replays of this stage, run record r25,
+# came with and without this line: from the root to the scan trunk's first
+# repeater it runs 680 um west in the band that the ruled trunk nets of
+# the correlation branch and others take from the root.)
+set_routing_layers -clock met3-met4
 global_route -start_incremental
 
 # 1. BUFFER CHAINS
@@ -579,7 +591,8 @@ dict for {name net} $touched {
 }
 
 # Nets with a non-default rule (the clock trunk's) are laid anew, as in the
-# timing rounds (flow/eco_timing.tcl, step 4).
+# timing rounds (flow/eco_timing.tcl, step 4), and checked after the route
+# against their wires on the stage's input (flow/ruled_nets.tcl).
 proc clear_ndr_wires {} {
   set count 0
   foreach net [$::block getNets] {
@@ -597,7 +610,7 @@ clear_ndr_wires
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ONYX_MEND_OUT)_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -or_seed $::env(OR_SEED) \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
+route_and_check $route_args [ruled_nets] $::ruled_thin_before
 if {![design_is_routed]} {
   utl::error FLW 1056 "The mend left nets unrouted."
 }

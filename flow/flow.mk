@@ -105,6 +105,8 @@ flow-final: flow-cts
 #   flow/eco_finish.tcl repairs antennas and fills: 6_1_fill.odb; the
 #     flow's final report and GDS steps then make its 6_final.odb and
 #     6_final.gds, which sign-off reads.
+# After each detailed route of the last two stages, flow/ruled_nets.tcl
+# lays anew the clock trunk's nets that came out open or on the thin layers.
 # flow/stage.sh runs a stage only when the content of its inputs or its
 # command changed (the stamps beside the results hold their sums), so a
 # change to one stage restarts the flow from that stage.
@@ -146,14 +148,14 @@ flow-eco: flow-final
 	$(call eco_timing_round,6_0_eco_timing,6_0_eco_timing2,shift)
 	flow/stage.sh $(ECO_RESULTS)/6_0_eco_mend.md5 $(ECO_RESULTS)/6_0_eco_mend.odb \
 	  $(ECO_RESULTS)/6_0_eco_timing2.odb flow/eco_extract.tcl flow/eco_mend.tcl flow/clock_balance.tcl \
-	  flow/clock_branches.tcl $(ECO_COMMON) -- \
+	  flow/clock_branches.tcl flow/ruled_nets.tcl $(ECO_COMMON) -- \
 	  '$(call eco_extract,6_0_eco_timing2,slow,max) & slow=$$!; $(call eco_extract,6_0_eco_timing2,typ,nom) & typ=$$!; \
 	   $(call eco_extract,6_0_eco_timing2,fast,min) & fast=$$!; \
 	   wait $$slow && wait $$typ && wait $$fast && \
 	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_0_eco_mend $(ECO_CORNERS) \
 	     ONYX_MEND_IN=6_0_eco_timing2 ONYX_MEND_OUT=6_0_eco_mend'
 	flow/stage.sh $(ECO_RESULTS)/6_final.md5 $(ECO_RESULTS)/6_final.gds \
-	  $(ECO_RESULTS)/6_0_eco_mend.odb $(ECO_RESULTS)/6_1_fill.sdc flow/eco_finish.tcl $(ECO_COMMON) -- \
+	  $(ECO_RESULTS)/6_0_eco_mend.odb $(ECO_RESULTS)/6_1_fill.sdc flow/eco_finish.tcl flow/ruled_nets.tcl $(ECO_COMMON) -- \
 	  'rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* && \
 	   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish \
 	     ONYX_FINISH_IN=6_0_eco_mend && \
