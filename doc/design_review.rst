@@ -18,8 +18,10 @@ database with a copy of the tree stage's cutting rules; row 43 is a
 fault that run r19 found. Rows 44 to 47 are faults of the RTL frozen at
 35e2ad2 and of the ECO script, each shown against the plan and the
 interface notes by a simulation or by reading the script, row 48 a
-fault of the ECO script that run r22's sign-off found, and row 49 a fault
-of the clock scripts read off run r23's routed clock. Rows 15 to 26 are findings against a budget that was not yet built, so
+fault of the ECO script that run r22's sign-off found, row 49 a fault
+of the clock scripts read off run r23's routed clock, and rows 50 and 51
+faults of the ECO's routing and of the clock root read off run r24's
+routed clock. Rows 15 to 26 are findings against a budget that was not yet built, so
 their fix and status say what is planned and what has run. The status column says what the named test
 or run showed on the design at W = 6, with the bench and mutation runs of
 ``signoff run --only lock,design,bench,mutants``.
@@ -619,7 +621,8 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        cell sizes (``flow/clock_balance.tcl``): lighter leaves and other
        sizes where they make the latest sink earlier, the delay cells in
        front of the latest sinks faster or taken out, and the earliest
-       sinks raised to the latest less 0.52 ns, each change kept only with
+       sinks raised to the latest less 0.48 ns (0.52 ns in run r24), each
+       change kept only with
        the sink slew within 0.13 ns at tt and hold at ff over 0.10 ns.
      - run r24 and its trials bal1 to bal4 and split2 (run record r24),
        own checks clock_insertion and clock_skew
@@ -628,3 +631,36 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        branch's ruled first trunk net at four times the resistance, and
        r24 ended at 3.516 to 4.150 ns, skew 0.634 ns; routed on r23's
        timing rounds the balance gave skew 0.585 ns (trial bal3)
+   * - 50
+     - The ECO's finish lays every net with the clock routing rule anew
+       before each antenna round's detailed route (run r06 had left such
+       nets open when they kept their wires), and a net laid anew can come
+       out off its met3 guide. In run r24 the correlation branch's first
+       trunk net came out with 719 um of its 770 um on met1 and met2
+       (42 um after the mend stage), at 1,355 against 321 ohm, and all
+       4,164 correlation sinks came 0.089 ns later at ss, which put the
+       skew over its limit. Kept through a detailed route, 26 of the 42
+       such nets came out in pieces (trial t1).
+     - misses a target
+     - After each detailed route of the mend and finish stages,
+       ``flow/ruled_nets.tcl`` checks every ruled net: an open net is laid
+       anew, up to three times, after which the stage stops; a net with
+       over 100 um more wire on li1, met1 and met2 than on the stage's
+       input is laid anew once and reported if it stays there.
+     - run record r25 (trials t1, t3 and t6), ``flow/probe_ruled_nets.tcl``
+     - built in trial t6 (run record r25); not yet in a clean run
+   * - 51
+     - The core clock's root mux is the RTL's mux2_4 (the clock mux wrapper
+       is frozen RTL) and drives the root buffer and the three regional
+       gates: on run r24's final database it took 0.45 ns at ss, and a
+       mux2_8 brings every core sink's rising edge 0.077 ns earlier, where
+       the latest sink is 0.35 ns over the window's top. The plan had kept
+       the mux2_4 for its falling edge (run r05).
+     - misses a target
+     - The clock balance's first pass gives the routed database's root
+       mux the size of its kind that makes the latest sink earliest,
+       kept only with hold at ff over 0.10 ns; the RTL keeps its mux2_4.
+       Its falling edge comes 0.037 ns later, so the SRAMs' low phase is
+       0.115 ns shorter; sign-off times the SRAM reads on it.
+     - run record r25 (trials t2 and t6); sign-off's slack check
+     - built in trial t6 (run record r25); not yet in a clean run

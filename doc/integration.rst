@@ -27,7 +27,9 @@ same in all four.
 The flow from commit 8d4d103 on balances the core clock on the routed
 database; its one clean build, run r24 (commit d24dded), is not a release,
 since it misses the clock targets too (3.516 to 4.150 ns at ss, skew
-0.634 ns; `Open items`_). These notes describe release 1.4.
+0.634 ns; `Open items`_). The flow of commit 188e7b9 has only been
+replayed on r24's databases (`Open items`_). These notes describe release
+1.4.
 
 Release 1.4 carries the RTL frozen at commit dbb352a, which repairs three
 faults of release 1.3's RTL (commit 35e2ad2; design review rows 44 to
@@ -538,6 +540,16 @@ sinks are correlation leaves below ``clk_top_corr_5``, 0.089 ns later
 than on the mend stage's result because the finish's antenna rounds re-laid the
 correlation branch's ruled first trunk net at four times the resistance
 (``signoff/pending`` and the run's record).
+
+The flow from commit 188e7b9 on checks the ruled trunk nets after each of
+the ECO's last detailed routes and gives the root mux the mux2_8 on the
+routed database. Replayed on r24's last timing round (trial t6, run
+record r25, not signed off) it left the core clock at 3.446 to 4.000 ns
+at ss, skew 0.554 ns, with the SRAMs' falling clock edge 0.140 to
+0.387 ns later than half a period after the rising one (r24: 0.027 to
+0.272 ns), and func setup at +0.398 ns at ss on an SRAM read (an
+estimate, from an OpenSTA reading that gives sign-off's +0.671 ns on r24's
+final database). A clean build of it has not been made.
 
 The other figures of the same sign-off, for reference:
 

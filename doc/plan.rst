@@ -770,6 +770,24 @@ net (``clk_trunk_corr_net``, about 770 um) at 1,355 instead of 321 ohm,
 and all 4,164 correlation sinks came 0.089 ns later.
 The window's top is missed by 0.350 ns and the skew limit by 0.034 ns.
 
+**Ruled nets checked, root mux sized (trial t6, not yet a clean run).**
+The mend and finish stages now check each net with the clock routing rule
+after every detailed route and lay anew a net that came out open or with
+over 100 um more wire on the thin layers than on the stage's input
+(``flow/ruled_nets.tcl``, design review row 50), and the clock balance
+first gives the root mux the mux2_8 on the routed database (row 51), which
+brings every core sink's rising edge 0.077 ns earlier and its falling edge
+0.037 ns later; the floor of its third pass is now the latest less
+0.48 ns. Replayed on r24's last timing round (trial t6, run record r25)
+the mend stage and finish left the sinks at 3.446 to 4.000 ns at ss, skew
+0.554 ns, with the flow's extraction, which reads r24's final database at
+sign-off's figures; the finish's three re-lays kept the correlation
+trunk's first net on met3 and met4. The window's top is missed by
+0.200 ns. The latest sinks hang below ``clk_top_corr_5``, whose net drives
+four level-2 cells over 714 um; a twin of that cell on the routed
+database (trials t4 and t5) halved the net but slowed the hub net above
+it for every sibling top cell, so the latest sink came later.
+
 **What is left.** The correlation path has seven cells after its gate.
 Two of them only cross the 2.1 mm from the root to the correlation unit
 (0.29 to 0.31 ns each), and the other five each carry 0.30 to 0.36 pF, of
@@ -944,11 +962,15 @@ at ss with the 5% OCV derate and no exception, and hold slack 1.32 to
   four clkinv_16 over 400 um), so a gate cannot drive a tree level itself;
   at the root its one stage replaces the trunk stage and the clkbuf_16 that
   a gate in its region needs.
-- The root mux stays a mux2_4 (the clock mux wrapper is frozen RTL). Its
-  load is split: three gate clock pins and a clkbuf_16 (root buffer of the
-  ungated branches), 0.40 ns at ss against 0.73 ns with eight buffers in
-  run r05. A mux2_8 gains 0.04 ns into one load, and its falling edge is
-  slower (run r05), so it is not used.
+- The root mux is a mux2_4 in the RTL (the clock mux wrapper is frozen
+  RTL). Its load is split: three gate clock pins and a clkbuf_16 (root
+  buffer of the ungated branches), 0.40 ns at ss against 0.73 ns with
+  eight buffers in run r05. A mux2_8 gains 0.04 ns into one load, and its
+  falling edge is slower (run r05), so the tree stage keeps the mux2_4.
+  On the routed database the clock balance gives it the mux2_8, which on
+  run r24's final database brought every core sink's rising edge
+  0.077 ns earlier at ss and its falling edge 0.037 ns later (design
+  review row 51).
 - Leaves take 20 sinks within 120 um, the SDC's fanout limit. Where the
   leaves do not invert they are clkbuf_16: a clkbuf_8 reached 0.149 ns
   clock-pin slew at tt against the 0.15 ns limit, and the clkbuf_16 gives

@@ -120,6 +120,21 @@ the rising arrival and the falling arrival less half a period at every
 SRAM clock pin and corner, since the SRAMs give read data after the
 falling edge. These tables carry no verdict and serve the run records.
 
+The ECO's mend and finish stages check their own routes of the nets that
+carry the clock routing rule (``flow/ruled_nets.tcl``): after each
+detailed route, a net whose pins do not all lie on one connected piece of
+its wire is laid anew (up to three times, then the stage stops), and a
+net with over 100 um more wire on li1, met1 and met2 than on the stage's
+input is laid anew once and reported if it stays. The open check reads
+each net's wire with the database's decoder and joins touching boxes; it
+leaves out patch rectangles, so a net that only a patch joins reads as
+open and is laid anew. ``flow/probe_ruled_nets.tcl`` (not part of the
+build) shows both checks on a routed database. On run r24's final
+database against its mend stage's result it reads no net open and lists
+``clk_trunk_corr_net`` (719 um on the thin layers against 43 um); with
+one load of the first ruled net moved 40 um in memory it reads that net
+and the moved cell's own ruled output net open.
+
 Scan capture
 ~~~~~~~~~~~~
 

@@ -77,7 +77,11 @@ split2 are trials of that balance in the mend stage on the clone of r21 to
 r23 (bal2 to bal4 with the committed scripts, bal1 and split2 with
 versions that were not committed), and A and B tree-stage trials with
 smaller level-2 groups on r21's placement (stopped after the branch
-balance; not committed).
+balance; not committed). t1 to t6 (``r25_trials.rst``) replay the ECO's
+mend stage and finish, and in t4 and t5 a split stage before the mend,
+on a copy of r24's build folder, on 14 threads, with the scripts as they
+were being changed (t6 with those of 188e7b9, the others stopped or not
+adopted); none was signed off.
 
 Releases 1.0 to 1.3, each built by ``make signoff JOBS=14`` in a fresh
 clone checked out at its commit, and release 1.4, built in stages by
@@ -97,7 +101,9 @@ Release Commit  Run   Verdict and open items
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g, h, t0, t13, t17 and fp1 its estimates with the built tree
-(setup at ss, hold at ff). For r04 to r08, r10, r11, r14, r15, r15b, r17, r20, r22, r23 and r24 they are sign-off's, in func mode on its own
+(setup at ss, hold at ff); for t6 an OpenSTA reading of the flow's
+extraction in func mode without OCV (setup at ss, register-to-register
+hold at ff), which gives sign-off's figures on r24's final database. For r04 to r08, r10, r11, r14, r15, r15b, r17, r20, r22, r23 and r24 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
 figures are in their records. SRAM
 paths use typical-only views, so every slack on them is an estimate.
@@ -193,4 +199,5 @@ r21   dbb352a 6     ECO (stopped)      n/r      n/r      n/r      0         0   
 r22   800dc3f 6     GDS (ECO)          -2.60    -14.78   +0.15    0 / n/r   0     5.728            ``r22_freeze.rst``
 r23   3744dba 6     GDS (ECO mend)     +0.74    0        +0.15    0 / n/r   0     5.728            ``r23_mend.rst``
 r24   d24dded 6     GDS (ECO mend)     +0.67    0        +0.09    0 / n/r   0     5.728            ``r24_clean.rst``
+t6    188e7b9 6     fill (ECO finish)  +0.40    n/r      +0.12    n/r       0     5.728            ``r25_trials.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================
