@@ -26,6 +26,8 @@
 #      the earliest later, and balancing delay cells in front of the latest
 #      sinks taken out; the clock nets that it changed are listed for the
 #      check below.
+#   1d. The top cell above the latest sink moves toward its late loads
+#      (below, step 1d).
 #   2. Clock leaves over the slew. A clock net without a non-default rule
 #      that has a pin slewing over CLOCK_SLEW at the typical corner, and
 #      whose driver is a clock buffer or inverter, has its driver moved to
@@ -510,6 +512,67 @@ foreach net [$::block getNets] {
   utl::info FLW 1048 "[$net getName]: slew [format %.3f $worst] ns at $worst_pin at tt; driver [$inst getName] moved from ([expr {$old_x / double($::dbu)}], [expr {$old_y / double($::dbu)}]) to the centre of its $count loads ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}]) before legalization."
 }
 utl::info FLW 1049 "[llength $moved] clock leaf drivers moved."
+
+# 1d. THE LATEST TOP CELL TOWARD ITS LATE LOADS
+# A top cell (clk_top_*) stands at the middle of its level-2 loads, placed
+# so at the tree stage. Routed, the core clock's latest sinks lay below
+# one of them: on run r24's last timing round, clk_top_corr_5 drove four
+# level-2 cells over 714 um (half-perimeter) and the latest sink below two
+# of them (clk_leaf_corr_l2_21 and _l2_20, 3.929 and 3.880 ns reckoned
+# after the balance) was 0.12 ns later than below the other two. The top
+# cell above the latest reckoned sink moves to the middle of those of its
+# loads whose latest sink lies within TOP_WINDOW of its own latest, when
+# they are not all of them; it is legalized and its nets routed again with
+# the stage's other changes. On that database (trial t7, run record r25)
+# the correlation branch's latest sink came from 4.006 to 3.783 ns at ss
+# on the stage's routed result, and the level-2 cells it moved away from
+# stayed below it.
+set ::TOP_WINDOW 0.10
+set top_latest -1e9
+set top_name ""
+foreach name [dict keys $::cb_parent] {
+  if {![string match clk_top_* $name]} continue
+  set late [lindex [cb_range [cb_sinks $name]] 1]
+  if {$late > $top_latest} {
+    set top_latest $late
+    set top_name $name
+  }
+}
+if {$top_name ne ""} {
+  set inst [$::block findInst $top_name]
+  set net [output_net $inst]
+  set late_cells {}
+  foreach child [dict get $::cb_children $top_name] {
+    set late [lindex [cb_range [cb_sinks $child]] 1]
+    utl::info FLW 1089 [format "%s: load %s, latest sink %.3f ns (reckoned)." $top_name $child $late]
+    if {$late >= $top_latest - $::TOP_WINDOW} {
+      lappend late_cells [$::block findInst $child]
+    }
+  }
+  if {[llength $late_cells] < [llength [dict get $::cb_children $top_name]]} {
+    set sx 0.0
+    set sy 0.0
+    foreach cell $late_cells {
+      set box [$cell getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set master [$inst getMaster]
+    set x [expr {round($sx / [llength $late_cells] - [$master getWidth] / 2.0)}]
+    set y [expr {round($sy / [llength $late_cells] - [$master getHeight] / 2.0)}]
+    lassign [$inst getLocation] old_x old_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_diode [$iterm getInst]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    $inst setLocation $x $y
+    lappend moved $top_name
+    utl::info FLW 1090 [format "%s (latest sink %.3f ns reckoned) moved from (%.1f, %.1f) to the middle of its %d late loads (%.1f, %.1f) before legalization." \
+      $top_name $top_latest [expr {$old_x / double($::dbu)}] [expr {$old_y / double($::dbu)}] [llength $late_cells] \
+      [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  }
+}
 
 set changed_clocks 0
 dict for {name pins} $clocks_before {
