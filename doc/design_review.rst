@@ -19,9 +19,9 @@ fault that run r19 found. Rows 44 to 47 are faults of the RTL frozen at
 35e2ad2 and of the ECO script, each shown against the plan and the
 interface notes by a simulation or by reading the script, row 48 a
 fault of the ECO script that run r22's sign-off found, row 49 a fault
-of the clock scripts read off run r23's routed clock, and rows 50 and 51
-faults of the ECO's routing and of the clock root read off run r24's
-routed clock. Rows 15 to 26 are findings against a budget that was not yet built, so
+of the clock scripts read off run r23's routed clock, and rows 50 to 52
+faults of the ECO's routing, of the clock root and of a top cell's place
+read off run r24's routed clock. Rows 15 to 26 are findings against a budget that was not yet built, so
 their fix and status say what is planned and what has run. The status column says what the named test
 or run showed on the design at W = 6, with the bench and mutation runs of
 ``signoff run --only lock,design,bench,mutants``.
@@ -664,3 +664,17 @@ or run showed on the design at W = 6, with the bench and mutation runs of
        0.115 ns shorter; sign-off times the SRAM reads on it.
      - run record r25 (trials t2 and t6); sign-off's slack check
      - built in trial t6 (run record r25); not yet in a clean run
+   * - 52
+     - A top cell stands at the middle of its level-2 loads, as the tree
+       stage placed it. Routed, the latest sinks of the core clock lay
+       below two of the four loads of ``clk_top_corr_5``, whose net spans
+       714 um: 3.929 and 3.880 ns reckoned after the balance on run r24's
+       last timing round, against 3.813 and 3.789 ns below the other two.
+     - misses a target
+     - The mend stage moves the top cell above the latest reckoned sink to
+       the middle of those of its loads whose latest sink lies within
+       0.10 ns of its own (step 1d), legalized and routed with the stage's
+       other changes.
+     - run record r25 (trial t7)
+     - built in trial t7: the correlation branch's latest sink 4.000 to
+       3.782 ns at ss on the finished database; not yet in a clean run

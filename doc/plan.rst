@@ -788,6 +788,18 @@ four level-2 cells over 714 um; a twin of that cell on the routed
 database (trials t4 and t5) halved the net but slowed the hub net above
 it for every sibling top cell, so the latest sink came later.
 
+**Top cell moved toward its late loads (trial t7).** The mend stage now
+moves the top cell above the latest reckoned sink to the middle of those
+of its loads whose latest sink lies within 0.10 ns of its own (row 52):
+``clk_top_corr_5`` to the middle of ``clk_leaf_corr_l2_21`` and ``_l2_20``,
+about 160 um west, nearer its hub as well. Replayed as t6, the
+correlation branch ends at 3.782 ns and the core clock reads 3.446 to
+3.942 ns at ss, skew 0.497 ns; every trunk branch ends by 3.823 ns, and
+the latest sinks are the SRAM clock pins at the ends of side branches
+(``u_hist0`` port 1 at 3.942 ns, behind the balancing delay cell
+``clk_delay_2131357``, and two others at 3.88 to 3.89 ns). The window's
+top is missed by 0.142 ns.
+
 **What is left.** The correlation path has seven cells after its gate.
 Two of them only cross the 2.1 mm from the root to the correlation unit
 (0.29 to 0.31 ns each), and the other five each carry 0.30 to 0.36 pF, of

@@ -41,7 +41,9 @@ t4, t5 a split stage between the shift round and the mend    ``clk_top_corr_5`` 
                                                              core clock 3.418 to 4.168 ns, skew 0.751 ns (input:
                                                              3.418 to 4.097 ns). Not adopted (its script was not
                                                              committed); stopped.
-t6     mend and finish with the committed scripts            see below
+t6     mend and finish with the scripts of 188e7b9           3.446 to 4.000 ns, skew 0.554 ns (below)
+t7     t6 and the mend stage's step 1d (the top cell above   3.446 to 3.942 ns, skew 0.497 ns (below)
+       the latest sink toward its late loads), b75145b
 ====== ===================================================== ===================================================
 
 In t4 the split stage's hub net came out with 206 um on met1 and met2
@@ -119,6 +121,45 @@ budgets, so these figures are not compared.
 
 The layout picture of t6's final database: ``images/r25_t6_routed.png``.
 
+Trial t7
+--------
+
+The mend stage and finish of t6 with step 1d of the mend stage
+(commit b75145b), on the same input. After the balance, whose log is
+t6's line for line, the step read the latest sinks below the four loads
+of ``clk_top_corr_5`` (3.813, 3.789, 3.880 and 3.929 ns reckoned) and
+moved it from (1394.7, 1319.2) to the middle of ``clk_leaf_corr_l2_21``
+and ``_l2_20``, legalized at (1250.74, 1245.76). After the stage's
+detailed route the hub net above it, ``clk_trunk_corr_hub1_repeater_net``,
+had 332 um on met1 and met2 (7 um on the input), and 244 um after its one
+re-lay (reported, ``FLW-1074``); ``clk_scan_root_net`` came out as in t6.
+The finish's three antenna rounds (79, 8 and 1 nets) left every ruled net
+whole and within 100 um of the mend stage's result.
+
+Core clock, flow's extraction:
+
+========================= ============ ============ ============ =========
+Database                  ss (ns)      tt (ns)      ff (ns)      Skew, ss
+========================= ============ ============ ============ =========
+t7 mend stage's result    3.434-3.910  1.886-2.206  1.239-1.475  0.476
+t7 final (``6_1_fill``)   3.446-3.942  1.875-2.229  1.232-1.476  0.497
+t6 final                  3.446-4.000  1.875-2.261  1.232-1.529  0.554
+========================= ============ ============ ============ =========
+
+On t7's final database the correlation branch reaches 3.446 to 3.782 ns
+(t6: to 4.000 ns), fit 3.460 to 3.812, middle 3.535 to 3.823, west 3.588
+to 3.807 ns. The latest sink is ``u_hist0``'s port-1 clock pin at
+3.942 ns, at the end of the side branch ``clk_side_corr_1`` (3.910 ns on
+the mend stage's result, so the finish made it 0.032 ns later; not read
+further);
+its branch carries the balancing delay cell ``clk_delay_2131357``
+(clkbuf_2, 0.40 ns at ss), which pass 2 left, since its reference was the
+correlation branch's latest sink (3.929 ns reckoned) before the move.
+Next latest: the side branches ``clk_side_west_3`` (3.888 ns) and
+``clk_side_corr_8`` (3.882 ns). OpenSTA on the final database as for t6:
+func setup +0.398 ns at ss (the same SRAM read), register-to-register hold
++0.08 ns at ff (``u_config/pedestals[4]``, a scan input; t6: +0.12 ns).
+
 Probe of the ruled nets' checks
 -------------------------------
 
@@ -136,12 +177,11 @@ reads all 42 ruled nets whole (the final database passed sign-off's LVS).
 What this leaves
 ----------------
 
-With the flow of commit 188e7b9, the replay meets the skew limit
-with 0.046 ns to spare and leaves the latest sink at 4.000 ns, 0.2 ns over
-the window's top and 0.089 ns over release 1.3's 3.911 ns. The sinks
-below ``clk_top_corr_5`` are the latest (its net drives four level-2
-cells over 714 um, their inputs slew 0.43 ns at ss); splitting that net
-made the hub above it slower for every sibling (t4, t5). A clean run of
-this flow (``make signoff`` from a fresh clone) has not been made: the
-ECO's first detailed route does not repeat from build to build, so its
-figures will differ from t6's in detail.
+With the flow of commit b75145b, the replay meets the skew limit with
+0.103 ns to spare and leaves the latest sink at 3.942 ns, 0.142 ns over
+the window's top and 0.031 ns over release 1.3's 3.911 ns; the latest
+sinks are now side branches' SRAM clock pins, and every trunk branch
+ends by 3.823 ns. A clean run of this flow (``make signoff`` from a fresh
+clone) has not been made: the ECO's first detailed route does not repeat
+from build to build, so its figures will differ from the trials' in
+detail.
