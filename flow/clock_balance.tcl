@@ -40,7 +40,10 @@
 #      worst hold at ff under HOLD_FLOOR.
 #   2. Late delay cells. The reference is the latest sink that no balancing
 #      delay cell (clk_delay_*) lies in front of, or HI_GOAL if that is
-#      later. A delay cell in front of a later sink, nearest the root first,
+#      later; the sinks below the top cell with the latest sink are left
+#      out, since the mend stage moves that cell toward its late loads
+#      afterwards (flow/eco_mend.tcl, step 1d; on run r24's last timing
+#      round its branch came 0.22 ns earlier, trial t7). A delay cell in front of a later sink, nearest the root first,
 #      takes the faster size that brings its latest sink nearest the
 #      reference; one still too slow is taken out when its earliest sink,
 #      less its own delay (output less input arrival), stays above the
@@ -326,6 +329,21 @@ proc cb_pass_late {} {
   return $changed
 }
 
+# The top cell (clk_top_*) with the latest sink below it.
+proc cb_latest_top {} {
+  set latest -1e9
+  set top ""
+  foreach name [dict keys $::cb_parent] {
+    if {![string match clk_top_* $name]} continue
+    set late [lindex [cb_range [cb_sinks $name]] 1]
+    if {$late > $latest} {
+      set latest $late
+      set top $name
+    }
+  }
+  return $top
+}
+
 # PASS 2
 proc cb_delay_cells {} {
   set cells {}
@@ -349,15 +367,26 @@ proc cb_pass_late_delays {} {
       dict set behind [get_full_name $pin] 1
     }
   }
+  # The top cell above the latest sink moves toward its late loads after
+  # the balance (flow/eco_mend.tcl, step 1d); its sinks are left out of
+  # the reference.
+  set moving [dict create]
+  set top [cb_latest_top]
+  if {$top ne ""} {
+    foreach pin [cb_sinks $top] {
+      dict set moving [get_full_name $pin] 1
+    }
+  }
   set reference $::CB_HI_GOAL
   foreach name [dict get $::cb_children ""] {
     foreach pin [cb_sinks $name] {
-      if {![dict exists $behind [get_full_name $pin]]} {
+      set full [get_full_name $pin]
+      if {![dict exists $behind $full] && ![dict exists $moving $full]} {
         set reference [expr {max($reference, [cb_arrival $pin])}]
       }
     }
   }
-  utl::info FLW 1063 [format "Latest sink without a delay cell in front: reference %.3f ns at ss." $reference]
+  utl::info FLW 1063 [format "Latest sink without a delay cell in front and not below %s: reference %.3f ns at ss." $top $reference]
   set ::cb_reference $reference
   set changed 0
   # Nearest the root first: a delay cell moves every sink below it.
