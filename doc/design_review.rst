@@ -674,7 +674,11 @@ or run showed on the design at W = 6, with the bench and mutation runs of
      - The mend stage moves the top cell above the latest reckoned sink to
        the middle of those of its loads whose latest sink lies within
        0.10 ns of its own (step 1d), legalized and routed with the stage's
-       other changes.
-     - run record r25 (trial t7)
-     - built in trial t7: the correlation branch's latest sink 4.000 to
-       3.782 ns at ss on the finished database; not yet in a clean run
+       other changes; the balance's second pass leaves that cell's sinks
+       out of its reference, so that it speeds or takes out the delay
+       cells in front of the next latest sinks.
+     - run record r25 (trials t7 and t8)
+     - built in trials: the correlation branch's latest sink 4.000 to
+       3.782 ns at ss on the finished database (t7), and with the second
+       pass's reference the core clock at 3.449 to 3.882 ns, skew
+       0.433 ns (t8); not yet in a clean run

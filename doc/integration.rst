@@ -27,7 +27,7 @@ same in all four.
 The flow from commit 8d4d103 on balances the core clock on the routed
 database; its one clean build, run r24 (commit d24dded), is not a release,
 since it misses the clock targets too (3.516 to 4.150 ns at ss, skew
-0.634 ns; `Open items`_). The flow of commits 188e7b9 and b75145b has
+0.634 ns; `Open items`_). The flow of commits 188e7b9 to cbdc2dd has
 only been replayed on r24's databases (`Open items`_). These notes describe release
 1.4.
 
@@ -543,16 +543,17 @@ correlation branch's ruled first trunk net at four times the resistance
 
 The flow from commit 188e7b9 on checks the ruled trunk nets after each of
 the ECO's last detailed routes and gives the root mux the mux2_8 on the
-routed database, and from b75145b moves the top cell above the latest
-sink toward its late loads. Replayed on r24's last timing round (trials
-t6 and t7, run record r25, not signed off) they left the core clock at
-3.446 to 4.000 ns at ss, skew 0.554 ns (t6), and 3.446 to 3.942 ns, skew
-0.497 ns (t7, latest sink ``u_hist0``'s port-1 clock pin), with the SRAMs'
-falling clock edge 0.140 to
-0.387 ns later than half a period after the rising one (r24: 0.027 to
-0.272 ns), and func setup at +0.398 ns at ss on an SRAM read (an
-estimate, from an OpenSTA reading that gives sign-off's +0.671 ns on r24's
-final database). A clean build of it has not been made.
+routed database, from b75145b moves the top cell above the latest sink
+toward its late loads, and from cbdc2dd balances the delay cells against
+the rest of the tree. Replayed on r24's last timing round (trials t6 to
+t8, run record r25, not signed off) they left the core clock at 3.446 to
+4.000 ns at ss, skew 0.554 ns (t6), 3.446 to 3.942 ns, skew 0.497 ns (t7),
+and 3.449 to 3.882 ns, skew 0.433 ns (t8), with the SRAMs' falling clock
+edge 0.139 to 0.386 ns later than half a period after the rising one
+(r24: 0.027 to 0.272 ns), and func setup at +0.381 ns at ss on an SRAM
+read (an estimate, from an OpenSTA reading that gives sign-off's
++0.671 ns on r24's final database). A clean build of it has not been
+made.
 
 The other figures of the same sign-off, for reference:
 

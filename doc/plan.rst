@@ -798,7 +798,13 @@ correlation branch ends at 3.782 ns and the core clock reads 3.446 to
 the latest sinks are the SRAM clock pins at the ends of side branches
 (``u_hist0`` port 1 at 3.942 ns, behind the balancing delay cell
 ``clk_delay_2131357``, and two others at 3.88 to 3.89 ns). The window's
-top is missed by 0.142 ns.
+top is missed by 0.142 ns. The balance's second pass chose its reference
+on the correlation branch before the move; leaving that top cell's sinks
+out of the reference (trial t8) made ``clk_delay_2131357`` a clkbuf_4 and
+took out ``clk_delay_3531371``, and the core clock reads 3.449 to
+3.882 ns at ss, skew 0.433 ns, with the side branches ``clk_side_corr_8``
+(3.882 ns) and ``clk_side_corr_6`` (3.855 ns) and the middle trunk
+(3.825 ns) latest. The window's top is missed by 0.082 ns.
 
 **What is left.** The correlation path has seven cells after its gate.
 Two of them only cross the 2.1 mm from the root to the correlation unit

@@ -80,8 +80,8 @@ smaller level-2 groups on r21's placement (stopped after the branch
 balance; not committed). t1 to t6 (``r25_trials.rst``) replay the ECO's
 mend stage and finish, and in t4 and t5 a split stage before the mend,
 on a copy of r24's build folder, on 14 threads, with the scripts as they
-were being changed (t6 with those of 188e7b9, t7 with those of b75145b,
-the others stopped or not adopted); none was signed off.
+were being changed (t6 with those of 188e7b9, t7 of b75145b, t8 of
+cbdc2dd, the others stopped or not adopted); none was signed off.
 
 Releases 1.0 to 1.3, each built by ``make signoff JOBS=14`` in a fresh
 clone checked out at its commit, and release 1.4, built in stages by
@@ -101,7 +101,7 @@ Release Commit  Run   Verdict and open items
 For r01 to r03 and r08m, slacks are OpenROAD's estimates with ideal
 clocks (setup at ss_100C_1v60, hold at ff_n40C_1v95) at the last stage
 reached, and for r08c, r09, g, h, t0, t13, t17 and fp1 its estimates with the built tree
-(setup at ss, hold at ff); for t6 and t7 an OpenSTA reading of the flow's
+(setup at ss, hold at ff); for t6 to t8 an OpenSTA reading of the flow's
 extraction in func mode without OCV (setup at ss, register-to-register
 hold at ff), which gives sign-off's figures on r24's final database. For r04 to r08, r10, r11, r14, r15, r15b, r17, r20, r22, r23 and r24 they are sign-off's, in func mode on its own
 extraction of the routed database (hold at ff_n40C_1v95); the shift-mode
@@ -201,4 +201,5 @@ r23   3744dba 6     GDS (ECO mend)     +0.74    0        +0.15    0 / n/r   0   
 r24   d24dded 6     GDS (ECO mend)     +0.67    0        +0.09    0 / n/r   0     5.728            ``r24_clean.rst``
 t6    188e7b9 6     fill (ECO finish)  +0.40    n/r      +0.12    n/r       0     5.728            ``r25_trials.rst``
 t7    b75145b 6     fill (ECO finish)  +0.40    n/r      +0.08    n/r       0     5.728            ``r25_trials.rst``
+t8    cbdc2dd 6     fill (ECO finish)  +0.38    n/r      +0.08    n/r       0     5.728            ``r25_trials.rst``
 ===== ======= ===== ================== ======== ======== ======== ========= ===== ================ ===========================

@@ -44,6 +44,8 @@ t4, t5 a split stage between the shift round and the mend    ``clk_top_corr_5`` 
 t6     mend and finish with the scripts of 188e7b9           3.446 to 4.000 ns, skew 0.554 ns (below)
 t7     t6 and the mend stage's step 1d (the top cell above   3.446 to 3.942 ns, skew 0.497 ns (below)
        the latest sink toward its late loads), b75145b
+t8     t7 and pass 2's reference without the sinks below     3.449 to 3.882 ns, skew 0.433 ns (below)
+       that top cell, cbdc2dd
 ====== ===================================================== ===================================================
 
 In t4 the split stage's hub net came out with 206 um on met1 and met2
@@ -160,6 +162,42 @@ Next latest: the side branches ``clk_side_west_3`` (3.888 ns) and
 func setup +0.398 ns at ss (the same SRAM read), register-to-register hold
 +0.08 ns at ff (``u_config/pedestals[4]``, a scan input; t6: +0.12 ns).
 
+Trial t8
+--------
+
+The mend stage and finish of t7 with pass 2 of the balance leaving the
+sinks below the top cell with the latest sink out of its reference
+(commit cbdc2dd), on the same input::
+
+    [INFO FLW-1063] Latest sink without a delay cell in front and not below clk_top_corr_5: reference 3.848 ns at ss.
+    [INFO FLW-1064] clk_delay_2131357: clkbuf_2 to clkbuf_4, latest sink below it 3.899 to 3.788 ns at ss.
+    [INFO FLW-1065] clk_delay_3531371: taken out (0.171 ns of its own), latest sink below it reckoned 3.698 ns.
+    [INFO FLW-1065] clk_delay_3231368: taken out (0.229 ns of its own), latest sink below it reckoned 3.755 ns.
+
+Step 1d moved ``clk_top_corr_5`` as in t7, and the hub net and
+``clk_scan_root_net`` came out of the stage's route as in t7 (244 and
+435 um on met1 and met2, reported). The finish's three antenna rounds
+(79, 8 and 1 nets) left every ruled net whole and within 100 um.
+
+========================= ============ ============ ============ =========
+Database                  ss (ns)      tt (ns)      ff (ns)      Skew, ss
+========================= ============ ============ ============ =========
+t8 mend stage's result    3.432-3.852  1.883-2.166  1.237-1.473  0.419
+t8 final (``6_1_fill``)   3.449-3.882  1.882-2.179  1.237-1.473  0.433
+========================= ============ ============ ============ =========
+
+On t8's final database ``u_hist0``'s port-1 clock pin is at 3.830 ns
+(t7: 3.942). The latest sinks are now the side branches
+``clk_side_corr_8`` (``u_correlation/dout_register[21]``, 3.882 ns) and
+``clk_side_corr_6`` (3.855 ns), then the middle trunk (3.825 ns); the
+correlation branch ends at 3.786 ns, fit at 3.810 ns. Every sink lies
+within 3.0 to 3.911 ns; the window's top is missed by 0.082 ns. The
+SRAMs' falling edge arrives 0.139 to 0.386 ns later than half a period
+after the rising one. OpenSTA as for t6: func setup +0.381 ns at ss (the
+same SRAM read, an estimate), register-to-register hold +0.08 ns at ff
+(``u_config/pedestals[4]``). The layout picture of t8's final database:
+``images/r25_t8_routed.png``.
+
 Probe of the ruled nets' checks
 -------------------------------
 
@@ -177,11 +215,10 @@ reads all 42 ruled nets whole (the final database passed sign-off's LVS).
 What this leaves
 ----------------
 
-With the flow of commit b75145b, the replay meets the skew limit with
-0.103 ns to spare and leaves the latest sink at 3.942 ns, 0.142 ns over
-the window's top and 0.031 ns over release 1.3's 3.911 ns; the latest
-sinks are now side branches' SRAM clock pins, and every trunk branch
-ends by 3.823 ns. A clean run of this flow (``make signoff`` from a fresh
-clone) has not been made: the ECO's first detailed route does not repeat
-from build to build, so its figures will differ from the trials' in
-detail.
+With the flow of commit cbdc2dd, the replay meets the skew limit with
+0.167 ns to spare and puts every sink within 3.0 to 3.911 ns (latest
+3.882 ns); the window's top (3.8 ns) is missed by 0.082 ns, on side
+branches' far sinks and the middle and fit trunks. A clean run of this
+flow (``make signoff`` from a fresh clone) has not been made: the ECO's
+first detailed route does not repeat from build to build, so its figures
+will differ from the trials' in detail.

@@ -77,13 +77,16 @@ the root mux the mux2_8 on the routed database, which brings every core
 sink's rising edge about 0.077 ns earlier and its falling edge 0.037 ns
 later (row 51). From commit b75145b the mend stage also moves the top
 cell above the latest reckoned sink toward those of its loads that hold
-the latest sinks (row 52). Replayed on r24's last timing round
+the latest sinks, and from cbdc2dd the balance leaves that cell's sinks
+out of the reference against which it speeds or takes out delay cells
+(row 52). Replayed on r24's last timing round
 (`runs/r25_trials.rst`, flow's extraction, which reads r24's final
 database at sign-off's figures), the mend stage and finish left the core
 clock at 3.446 to 4.000 ns at ss, skew 0.554 ns, with 188e7b9 (trial t6),
-and at 3.446 to 3.942 ns, skew 0.497 ns, with b75145b (trial t7), whose
-correlation branch ends at 3.782 ns and whose latest sink is `u_hist0`'s
-port-1 clock pin on its side branch. No clean run of this flow has been
+at 3.446 to 3.942 ns, skew 0.497 ns, with b75145b (trial t7), and at
+3.449 to 3.882 ns, skew 0.433 ns, with cbdc2dd (trial t8): every sink
+within release 1.3's 3.911 ns, the window's top missed by 0.082 ns on
+side branches' far sinks. No clean run of this flow has been
 made, and no sign-off; the `clock_skew` row of `signoff/pending` is taken
 out ahead of that run.
 
@@ -109,11 +112,12 @@ What stays open:
   r23's timing rounds, where that net kept its route, the same balance
   gave 3.477 to 4.063 ns, skew 0.585 ns (trial bal3). With the checks of
   the ruled nets, the root mux sized on the routed database and the top
-  cell above the latest sink moved toward its late loads (b75145b),
-  trial t7 on r24's timing rounds read 3.446 to 3.942 ns, skew 0.497 ns;
-  a clean run of that flow is next. Its latest sinks are side branches'
-  SRAM clock pins (`u_hist0` port 1 at 3.942 ns, behind a balancing delay
-  cell of 0.40 ns), while every trunk branch ends by 3.823 ns. A twin
+  cell above the latest sink moved toward its late loads, and the
+  balance's delay-cell pass referred to the rest of the tree (cbdc2dd),
+  trial t8 on r24's timing rounds read 3.449 to 3.882 ns, skew 0.433 ns;
+  a clean run of that flow is next. Its latest sinks are the far sinks of
+  side branches (`clk_side_corr_8` at 3.882 ns) and the middle and fit
+  trunks (3.825 and 3.810 ns). A twin
   of `clk_top_corr_5` (trials t4 and t5) slowed the hub net above it for
   its siblings and was not adopted. The correlation path's seven cells after its gate each
   carry 0.30 to 0.36 pF; the fewest stages at their measured delays put
@@ -154,8 +158,8 @@ names another run.
 | About 38,000 placed cells | not met: 75,928 synthesized with ABC's mapping and 102,444 placed on the final database with taps, diodes and repair cells (r20: 105,267); the plan's estimate is corrected to the measured count (design plan, Throughput) | sign-off figures, r23, 3744dba |
 | Fit window 6 to 10, nearest the cell target | W = 6 (every W gives more than twice the target) | r01, r02 |
 | Outline fixed at RTL freeze, die area at most 5,832,000 um2, 45 to 47% utilization | 2957.34 x 1972.00 um die (5,831,874 um2, sign-off's goals check passes), 45.39% at the floorplan (floorplan check passes) | r21 (floorplan), r23 (goals) |
-| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 3.420 to 4.137 ns on the routed ECO database (1.840 to 2.318 at tt, 1.207 to 1.542 at ff; r20: 3.366 to 3.911); 3.546 to 3.893 ns at r21's tree stage. With the clock balance (run r24, not a release): 3.516 to 4.150 ns (1.876 to 2.345 at tt, 1.224 to 1.579 at ff). Trials of the mend and finish on r24's timing rounds (no clean run, no sign-off): 3.446 to 4.000 ns (t6, 188e7b9), 3.446 to 3.942 ns (t7, b75145b) | clock report with sign-off's extraction, r23, 3744dba; r24, d24dded; t6 with the flow's extraction |
-| Skew within 0.6 ns | not met: 0.716 ns at ss (0.478 at tt, 0.335 at ff; r20: 0.545). Run r24: 0.634 ns at ss (0.470 at tt, 0.355 at ff). Trials t6 and t7: 0.554 and 0.497 ns (t7: 0.354 at tt, 0.244 at ff) | same |
+| Insertion 3.0 to 3.8 ns at ss_100C_1v60 | not met: 3.420 to 4.137 ns on the routed ECO database (1.840 to 2.318 at tt, 1.207 to 1.542 at ff; r20: 3.366 to 3.911); 3.546 to 3.893 ns at r21's tree stage. With the clock balance (run r24, not a release): 3.516 to 4.150 ns (1.876 to 2.345 at tt, 1.224 to 1.579 at ff). Trials of the mend and finish on r24's timing rounds (no clean run, no sign-off): 3.446 to 4.000 ns (t6, 188e7b9), 3.446 to 3.942 ns (t7, b75145b), 3.449 to 3.882 ns (t8, cbdc2dd; 1.882 to 2.179 at tt, 1.237 to 1.473 at ff) | clock report with sign-off's extraction, r23, 3744dba; r24, d24dded; t6 with the flow's extraction |
+| Skew within 0.6 ns | not met: 0.716 ns at ss (0.478 at tt, 0.335 at ff; r20: 0.545). Run r24: 0.634 ns at ss (0.470 at tt, 0.355 at ff). Trials t6, t7 and t8: 0.554, 0.497 and 0.433 ns (t8: 0.297 at tt, 0.237 at ff) | same |
 | At least 60% of core flops behind the regional gates | 88.1% (13,404 of 15,211 core_clk registers) | same |
 | Every regional gate enable meets setup at ss with OCV, with no exception | met: +7.665 ns (cluster), +7.734 ns (correlation), +7.837 ns (fit), each a core_clk path (own check gate_enable) | same |
 | Setup and hold in func mode at ss_100C_1v60 and ff_n40C_1v95 | met: setup +0.735 ns at ss, +2.976 at tt, +3.893 at ff (each from `u_derand`'s read port, estimates); hold +0.438 ns at ss, +0.242 at tt, +0.150 at ff | sign-off on the ECO 6_final, r23, 3744dba |
